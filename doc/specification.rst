@@ -131,9 +131,12 @@ sample. Its rules are:
   partial subpatch is discarded and the sample starts a new subpatch at (0, 0).
 * ``tlast`` must be set exactly at r = 63. A mismatch is a framing error. The
   partial subpatch is discarded, the sample too, and the unit hunts.
+* After a complete subpatch the next sample starts the next subpatch at
+  (0, 0), whether or not ``tuser`` is set.
 * Every framing error increments ``FRAME_ERRORS`` and raises the
-  ``FRAME_ERROR`` interrupt event. Samples discarded while hunting are not
-  counted.
+  ``FRAME_ERROR`` interrupt event. A sample that breaks both rules counts
+  once: it is discarded and the unit hunts. Samples discarded while hunting
+  are not counted.
 * A new subpatch starts only while ``CTRL.ENABLE`` is set and a dwell set is
   empty. Until then ``s_axis_tready`` is low. Clearing ``ENABLE`` in mid
   subpatch lets that subpatch complete.
@@ -302,8 +305,9 @@ The Doppler offset F of the next subpatch n + 1 is
   n + 1.
 
 ``DOPPLER_EST`` shows the offset of the latest subpatch that entered the
-compensation. Every update raises the ``SUBPATCH_DONE`` interrupt event and
-increments ``SUBPATCH_COUNT``.
+compensation. When the centroid of a subpatch has been formed, the
+``SUBPATCH_DONE`` interrupt event is raised and ``SUBPATCH_COUNT``
+increments.
 
 Scan conversion
 ---------------
@@ -318,8 +322,9 @@ signed Q10.8 pixels.
    and sine s come from th exactly as in the compensation (rounded to 8 bits,
    same table).
 3. Position: x = (rng * s + 2048) >> 12 and y = (rng * c + 2048) >> 12, in
-   signed Q8.8 pixels.
-4. Tile coordinates: cx = x - TILE_X0 and ry = y - TILE_Y0. The row is
+   signed Q9.8 pixels (18 bits).
+4. Tile coordinates: cx = x - TILE_X0 and ry = y - TILE_Y0, 19-bit signed
+   values that never wrap. The row is
    (ry + 128) >> 8, the left column col = cx >> 8 and the fraction
    f = cx mod 256.
 5. Taper: T[u] from the table below.
@@ -362,7 +367,7 @@ port-A read of the word that port B writes on the same edge is suppressed, and
 its data forwarded. The saturating adds and the forwarding select close in one
 cycle, so that back-to-back deposits to one pixel add in order.
 
-A tile collects ``TILE_SUBPATCHES`` subpatches (the value of its first
+Tile 0 fills first after a core reset. A tile collects ``TILE_SUBPATCHES`` subpatches (the value of its first
 subpatch; 0 counts as 1). Once the last deposit of its last subpatch has been
 written back, the tile is complete and the other tile starts to fill. The
 complete tile drains on the map stream while the other fills, and each pixel
@@ -390,8 +395,9 @@ Configuration timing
 --------------------
 
 The control registers are written on the control clock. The core takes a copy
-of all configuration registers when the dwell read of a subpatch starts, and
-the whole subpatch uses that copy in every unit. A register write therefore
+of all configuration registers (0x10 to 0x38) and of ``CTRL.LOCK_EN`` when the
+dwell read of a subpatch starts, and the whole subpatch uses that copy in every
+unit. A register write therefore
 takes effect from the first subpatch whose read starts at least four core
 cycles after the write response. ``CTRL.ENABLE`` is the exception: the input
 unit reads it directly at each subpatch start.
