@@ -367,10 +367,11 @@ port-A read of the word that port B writes on the same edge is suppressed, and
 its data forwarded. The saturating adds and the forwarding select close in one
 cycle, so that back-to-back deposits to one pixel add in order.
 
-Tile 0 fills first after a core reset. A tile collects ``TILE_SUBPATCHES`` subpatches (the value of its first
-subpatch; 0 counts as 1). Once the last deposit of its last subpatch has been
-written back, the tile is complete and the other tile starts to fill. The
-complete tile drains on the map stream while the other fills, and each pixel
+Tile 0 fills first after a core reset. A tile collects ``TILE_SUBPATCHES``
+subpatches (the value of its first subpatch; 0 counts as 1). Once the last
+cell of its last subpatch has entered the blend, the next cell goes to the
+other tile. The complete tile starts to drain when its last deposit has been
+written back, and it drains on the map stream while the other fills, and each pixel
 pair is cleared one cycle after the beat that carried it has been accepted. A
 tile is free again once its last pair has been cleared.
 
@@ -653,7 +654,8 @@ SRAM wrappers
 ``dbs_sram_dwell`` and ``dbs_sram_map`` hold the macro, tie A_DLY and B_DLY to
 1, tie the inputs of a port that only reads, gate MEN, BIST_MEN and BIST_EN
 low in test mode, and capture every DOUT bit in a flip-flop with no logic in
-front (``a_dout_q``, ``b_dout_q``), loaded on the edge after a read. Owners
+front (``a_dout_q``, ``b_dout_q``). The macro holds DOUT between reads, so
+these flops load on every edge. Owners
 and ``dbs_bist`` use only the captured data. ``dbs_sram_map`` asserts that its
 two ports never enable the same word on one edge.
 
