@@ -1,0 +1,23 @@
+include = "signoff/dbs.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["core_clk", "ctrl_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dbs/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dbs/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dbs/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
