@@ -19,7 +19,7 @@ echo "xcheck: elaborating $(echo $files | wc -w) RTL files"
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
   read_liberty -lib $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib; \
   read_liberty -lib $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib; \
-  read_slang $files; hierarchy -top dbs; proc; chformal -remove; opt_clean; write_verilog -noattr $out/dbs_rtl.v"
+  read_slang $files; hierarchy -top dbs; proc; chformal -remove; bwmuxmap; opt_clean; write_verilog -noattr $out/dbs_rtl.v"
 
 # Compile and run once with reset and once without
 run() {
@@ -27,10 +27,10 @@ run() {
   shift
   iverilog -g2012 -DFUNCTIONAL "$@" -o "$out/$name.vvp" -s dbs_xcheck_tb \
     tests/xcheck/dbs_xcheck_tb.v "$out/dbs_rtl.v" \
-    $cells/verilog/sg13g2_stdcell.v \
+    $cells/verilog/sg13g2_stdcell.v $cells/verilog/sg13g2_udp.v \
     $sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    2> "$out/$name.iverilog.log"
+    2> "$out/$name.iverilog.log" || { echo "xcheck: iverilog failed, see $out/$name.iverilog.log"; tail -5 "$out/$name.iverilog.log"; exit 1; }
   vvp -n "$out/$name.vvp" | tee "$out/$name.log"
 }
 
