@@ -668,3 +668,80 @@ stays high from the hand-over until two quiet cycles after BIST_EN has
 fallen. The owner raises the grant when the macro is free as stated above and
 keeps the macro idle while the request is high. When the request falls the
 owner treats the contents as lost.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: the input pins, the
+dwell column, the middle region with the datapath, the map column and the map
+stream pins. The outline is a rectangle of aspect 1.5, wider than tall.
+
+The starting utilization of 54% counts the standard cells of the scan netlist
+(before the clock tree and repair) plus the macros, over the core area less the
+keep-out. The first full synthesis gives 710,521 um\ :sup:`2` of scan-netlist
+cells and 1,203,010 um\ :sup:`2` of macros, so the core needs
+1,913,531 / 0.54 = 3,543,576 um\ :sup:`2` outside the keep-out and
+3,606,076 um\ :sup:`2` with it. At 1.5:1 that is a core of 2,333 x 1,546 um.
+With the margins to the row grid the die is 2,353.44 x 1,568.70 um. The
+outline is fixed at RTL freeze and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge
+     - input stream pins at mid-height, input registers
+   * - Dwell column (784 um wide)
+     - set A (``u_dwell_a0`` R0 above ``u_dwell_a1`` MX) and set B (``u_dwell_b0``
+       R0 above ``u_dwell_b1`` MX), pin edges of each pair facing a 120 um
+       channel with the write logic, capture flip-flops and read select; the
+       pairs back to back with a 30 um gap
+   * - Middle region (about 720 um wide)
+     - compensation, FFT, detection, clutter lock and scan conversion from west
+       to east, control and BIST registers near the south pins
+   * - Map column (685 um wide)
+     - even macros (``u_tile0_even`` R0 above ``u_tile1_even`` MX) facing a
+       130 um channel that holds lane 0, odd macros (``u_tile0_odd`` R0 above
+       ``u_tile1_odd`` MX) facing a 130 um channel that holds lane 1, the pairs
+       back to back with a 30 um gap, the top at least 50 um below the
+       keep-out
+   * - East edge
+     - map stream pins opposite the gap between the map pairs, drain select and
+       output registers
+   * - South edge
+     - AXI4-Lite, interrupt, BIST, scan, resets, and both clocks at the middle
+
+The keep-out is 250 x 250 um at the north-east corner of the die, for the
+chip's process and temperature monitor. It has a hard placement blockage and
+routing blockages on Metal1 to Metal3, and its rows are cut before the grid is
+built, so no Metal1 rail and no via below Metal4 lies inside it. Signals route
+on Metal1 to Metal5, TopMetal1 carries the block grid, and nothing of the
+block is drawn on TopMetal2.
+
+Power grid
+----------
+
+Standard-cell rows have Metal1 rails. TopMetal1 carries vertical VDD and VSS
+straps over the whole core, and these straps are the block's supply pins. Each
+SRAM has its supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) on vertical Metal4,
+so Metal5 straps cross every macro and join TopMetal1. ``VDDARRAY!`` connects
+to VDD. The static drop on each rail must stay within 3% at the typical
+corner, with the grid fed where the chip's TopMetal2 straps cross the
+TopMetal1 straps (see :doc:`integration`).
+
+Clock structure
+---------------
+
+Both clock pins enter at the middle of the south edge. The ``core_clk`` tree
+runs a trunk north through the middle region and branches to the dwell
+channels, the middle logic and the map channels. Leaf clusters hold at most 8
+sinks because of the kit's fanout limit of 8. The SRAM clock pins are taken
+off the tree ahead of the leaf level, so that they arrive earlier than the
+registers by a designed advance. The advance is sized from the Liberty hold
+ranges of the macro inputs (data and mask hold up to 1.22 ns, address hold up
+to 1.38 ns at the slow corner), which puts it near 0.7 to 1.0 ns. It gives the
+read path more time and removes most hold delay at the macro inputs, while
+the write paths into the macros keep more than 6 ns. The ``ctrl_clk`` tree is
+balanced to the same insertion delay as ``core_clk`` at the registers that
+cross between the two domains.
