@@ -123,17 +123,16 @@ def main():
     dwell_pairs = (("u_dwell_b0", "u_dwell_b1"), ("u_dwell_a0", "u_dwell_a1"))
     dwell_column = stack(0.0, 0.0, dwell_pairs, dwell_width, dwell_height, DWELL_CHANNEL)[3]
     dwell_bottom = core[1] + snap((core_height - dwell_column) / 2, ROW_HEIGHT)
-    slots, channels, gaps, _ = stack(dwell_x, dwell_bottom, dwell_pairs, dwell_width, dwell_height, DWELL_CHANNEL)
+    slots, _, gaps, _ = stack(dwell_x, dwell_bottom, dwell_pairs, dwell_width, dwell_height, DWELL_CHANNEL)
 
     # Map column, odd pair below even pair
     map_x = snap(core[2] - EAST_STRIP - map_width, SITE_WIDTH)
     band_top = keepout[1] - KEEPOUT_CLEARANCE
     map_bottom = core[1] + snap((band_top - core[1] - map_column) / 2, ROW_HEIGHT)
-    map_slots, map_channels, map_gaps, map_top = stack(map_x, map_bottom, map_pairs, map_width, map_height, map_channel)
+    map_slots, _, map_gaps, map_top = stack(map_x, map_bottom, map_pairs, map_width, map_height, map_channel)
     if map_top > band_top + 1e-6:
         sys.exit("floorplan: map column reaches into the keep-out clearance")
     slots.update(map_slots)
-    channels += map_channels
     gaps += map_gaps
     map_gap = (map_gaps[0][1] + map_gaps[0][3]) / 2
 
@@ -161,7 +160,6 @@ def main():
     ]
     for name, (x, y, orient) in sorted(slots.items()):
         lines.append(f"set ::floorplan(slot,{name}) {{{x:.3f} {y:.3f} {orient}}}")
-    lines.append("set ::floorplan(channels) {" + " ".join("{%.3f %.3f %.3f %.3f}" % box for box in channels) + "}")
     lines.append("set ::floorplan(gaps) {" + " ".join("{%.3f %.3f %.3f %.3f}" % box for box in gaps) + "}")
     for name, value in pins.items():
         if isinstance(value, tuple):

@@ -6,9 +6,10 @@
 estimate_parasitics -placement
 repair_timing_helper -setup -repair_tns 10
 
-# Legalize the repaired cells
+# Legalize the repaired cells and connect their supplies
 detailed_placement
 optimize_mirroring
+global_connect
 utl::info FLW 900 "Placement violations after repair: [check_placement -verbose]"
 estimate_parasitics -placement
 report_worst_slack -max

@@ -191,7 +191,7 @@ proc column {pairs column_name channel_low channel_high west} {
   }
   set first [lindex $pairs 1]
   set second [lindex $pairs 2]
-  set gap [expr {[lindex [macro_box $second] 1] - [lindex [macro_box $first] 3]}]
+  set gap [expr {[lindex [macro_box $first] 1] - [lindex [macro_box $second] 3]}]
   item [expr {$gap >= 30.0 - 0.01 && $gap <= 34.0}] [format "%s pairs back to back with a %.1f um gap (30)" $column_name $gap]
   set spread [expr {[tcl::mathfunc::max {*}$x] - [tcl::mathfunc::min {*}$x]}]
   set side [expr {$west ? [lindex $x 0] < $die_width / 3 : [lindex $x 0] > $die_width / 2}]
@@ -293,7 +293,7 @@ for {set index 0} {$index < 16} {incr index} {
   set ok [expr {$length > 0 && $broken eq "" && $ends && [llength $clocks] == 1 && !$synchronizer}]
   if {$ok} { incr good_chains }
   incr chained $length
-  item $ok "chain $index: $length flip-flops on [join $clocks {, }], ends at scan_out\[$index\] $ends[expr {$broken ne "" ? ", broken at $broken" : ""}][expr {$synchronizer ? ", ends on a synchronizer's first stage" : ""}]"
+  item $ok "chain $index: $length flip-flops on [join $clocks {, }], reaches scan_out\[$index\] [expr {$ends ? "yes" : "no"}][expr {$broken ne "" ? ", broken at $broken" : ""}][expr {$synchronizer ? ", ends on a synchronizer's first stage" : ""}]"
 }
 item [expr {$good_chains == 16 && $chained == $scan_flops}] "16 chains hold all $scan_flops scan flip-flops ($chained chained)"
 

@@ -67,8 +67,8 @@ foreach inst $macros {
   }
   verdict [expr {$inside && $on_grid && $fixed && $clear}] "macro [$inst getName] inside the core $inside, on grid $on_grid, fixed $fixed, overlaps nothing $clear"
 }
-set placement_errors [check_placement -verbose]
-verdict [expr {$placement_errors == 0}] "check_placement finds $placement_errors violations"
+set placement_failed [catch {check_placement -verbose} placement_message]
+verdict [expr {!$placement_failed}] "check_placement is clean[expr {$placement_failed ? " ($placement_message)" : ""}]"
 
 # Supply pins connected
 set open_supply {}

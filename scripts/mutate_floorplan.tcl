@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
 # Turn one macro to the wrong orientation
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient MX
     puts "mutation: turned [$inst getName] to MX"
     break

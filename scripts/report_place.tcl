@@ -37,7 +37,7 @@ report_checks -path_group blend_loop -path_delay max -format end -digits 3
 
 # Worst paths by unit, with their logic depth
 set unit_worst [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.3 -sort_by_slack]
 foreach path_end $paths {
   set slack [get_property $path_end slack]
   set from [get_full_name [get_property $path_end startpoint]]
@@ -57,7 +57,7 @@ foreach path_end $paths {
     dict set unit_worst $unit [list $worst [incr count] $depth $start $end]
   }
 }
-puts "placed: [llength $paths] failing endpoints"
+puts "placed: [llength $paths] endpoints under 0.3 ns of slack"
 set out [open $reports/3_place_units.txt w]
 dict for {unit record} $unit_worst {
   lassign $record worst count depth start end
