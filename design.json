@@ -60,7 +60,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_pixel",
+      "+test=distances",
+      "+test=stalls +seed=7",
+      "+test=full_scale",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=bist",
+      "+test=framing",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
