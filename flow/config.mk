@@ -12,6 +12,7 @@ export NUM_CORES = 8
 DBS_RTL ?= $(addprefix $(DBS_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DBS_ROOT)/design.json'))['files']))"))
 export VERILOG_FILES = $(DBS_RTL)
 export SDC_FILE = $(DBS_ROOT)/constraints/func.sdc
+# The flow unsets SDC_FILE after placement; hooks that source it again use this.
 export DBS_SDC = $(SDC_FILE)
 
 # Macros
@@ -63,6 +64,6 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+# The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
