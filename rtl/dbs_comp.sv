@@ -114,6 +114,7 @@ module dbs_comp (
   // Gate the pipeline stages
   dbs_clock_gate u_table_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(comp_ready),
     .test_mode(test_mode),
     .gated_clk(table_clk)
@@ -121,6 +122,7 @@ module dbs_comp (
 
   dbs_clock_gate u_pipe_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(advance),
     .test_mode(test_mode),
     .gated_clk(pipe_clk)
@@ -222,6 +224,7 @@ module dbs_comp (
 
   dbs_clock_gate u_phase_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(load_accumulators | enter),
     .test_mode(test_mode),
     .gated_clk(phase_clk)

@@ -144,6 +144,7 @@ module dbs_dwell (
   // Gate the read pipeline
   dbs_clock_gate u_read_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(run),
     .test_mode(test_mode),
     .gated_clk(read_clk)
@@ -151,6 +152,7 @@ module dbs_dwell (
 
   dbs_clock_gate u_odd_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(run & ~tag2_pulse_q[0]),
     .test_mode(test_mode),
     .gated_clk(odd_clk)
@@ -253,6 +255,7 @@ module dbs_dwell (
   // Copy the configuration when a read starts
   dbs_clock_gate u_copy_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(read_begin),
     .test_mode(test_mode),
     .gated_clk(copy_clk)

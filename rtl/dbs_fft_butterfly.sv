@@ -44,6 +44,7 @@ module dbs_fft_butterfly #(
   // Gate the delay line and output register
   dbs_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(shift),
     .test_mode(test_mode),
     .gated_clk(stage_clk)

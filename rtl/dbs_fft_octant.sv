@@ -42,6 +42,7 @@ module dbs_fft_octant (
   // Gate the turn and product registers
   dbs_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(shift),
     .test_mode(test_mode),
     .gated_clk(octant_clk)

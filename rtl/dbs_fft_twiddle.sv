@@ -126,6 +126,7 @@ module dbs_fft_twiddle (
   // Gate the coefficient and product registers
   dbs_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(shift),
     .test_mode(test_mode),
     .gated_clk(twiddle_clk)

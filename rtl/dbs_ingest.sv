@@ -61,6 +61,15 @@ module dbs_ingest (
   logic        sample_valid_next;
   logic        skid_valid_next;
   logic        active_next;
+  logic [10:0] position_q;
+  logic [11:0] position_next;
+  logic [11:0] remaining_next;
+  logic [1:0]  held_next;
+  logic        room_next;
+  logic        error_event;
+  logic        error_flip;
+  logic        error_pending_q;
+  logic        error_flipped_q;
 
   assign accept = s_axis_tvalid & ready_q;
   assign s_axis_tready = ready_q;
@@ -108,6 +117,16 @@ module dbs_ingest (
     end
   end
 
+  // Count the samples still owed to the open subpatch
+  // The port must not take the first sample of the next subpatch while the
+  // samples already held complete this one, since the start of the next one
+  // still depends on ENABLE and a free set.
+  assign position_q = {pulse_q, range_q};
+  assign position_next = active_next ? ({1'b0, position_q} + {11'd0, write_sample}) : 12'd0;
+  assign remaining_next = active_next ? (12'd2048 - position_next) : 12'd0;
+  assign held_next = {1'b0, sample_valid_next} + {1'b0, skid_valid_next};
+  assign room_next = active_next & ({10'd0, held_next} < remaining_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -144,7 +163,7 @@ module dbs_ingest (
       skid_valid_q <= skid_valid_next;
 
       // Drop ready while a start cannot be taken or the skid is full
-      ready_q <= ~skid_valid_next & (active_next | (cfg_enable & fill_ready));
+      ready_q <= ~skid_valid_next & (room_next | (~active_next & cfg_enable & fill_ready));
     end
   end
 
@@ -210,12 +229,28 @@ module dbs_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_errors <= '0;
-      frame_error_toggle <= 1'b0;
     end else if (counted_error) begin
-      frame_error_toggle <= ~frame_error_toggle;
       if (frame_errors != 16'hFFFF) begin
         frame_errors <= frame_errors + 16'd1;
       end
+    end
+  end
+
+  // Flip the event toggle at most every second cycle
+  // The control clock samples the toggle on every second core edge, so two
+  // flips in a row would cancel. Errors in between are merged into one event.
+  assign error_event = counted_error | error_pending_q;
+  assign error_flip = error_event & ~error_flipped_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_error_toggle <= 1'b0;
+      error_pending_q <= 1'b0;
+      error_flipped_q <= 1'b0;
+    end else begin
+      frame_error_toggle <= frame_error_toggle ^ error_flip;
+      error_pending_q <= error_event & error_flipped_q;
+      error_flipped_q <= error_flip;
     end
   end
 
