@@ -9,6 +9,14 @@ create_clock -name core_clk -period 8.695 [get_ports core_clk]
 create_clock -name ctrl_clk -period 17.39 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Add the allowed skew between the two clock pins to paths between the clocks.
+# The chip's separate branches to the pins may differ by up to 0.3 ns, which
+# the block's timing models cannot show at the top.
+foreach {launch capture} {core_clk ctrl_clk ctrl_clk core_clk} {
+  set_clock_uncertainty -from $launch -to $capture -setup 0.56
+  set_clock_uncertainty -from $launch -to $capture -hold 0.35
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
