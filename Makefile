@@ -58,3 +58,18 @@ signoff-early: place
 
 clean-flow:
 	rm -rf build/flow
+
+# Function checks of every landing
+.PHONY: ci ci-function check-model check-xcheck
+ci-function:
+	signoff run signoff/dbs.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+
+check-model:
+	python3 model/check_model.py
+
+check-xcheck:
+	bash scripts/xcheck.sh
+
+# Continuous integration, as .ci/run calls it
+ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-fails
+	@echo "ci: all checks passed"
