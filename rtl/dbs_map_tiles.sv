@@ -126,6 +126,7 @@ module dbs_map_tiles (
   logic [1:0]       drain_here;
   logic             tile_done_toggle_q;
   logic [15:0]      tile_count_q;
+  logic             tile_end_q;
 
   // Macros
   dbs_sram_map u_tile0_even (
@@ -506,6 +507,7 @@ module dbs_map_tiles (
       clear_addr_q <= '0;
       tile_done_toggle_q <= 1'b0;
       tile_count_q <= '0;
+      tile_end_q <= 1'b0;
     end else begin
       if (drain_start[0] || drain_start[1]) begin
         drain_active_q <= 1'b1;
@@ -528,7 +530,10 @@ module dbs_map_tiles (
         clear_addr_q <= beat_q;
         beat_q <= beat_q + 9'd1;
       end
-      if (beat_accept && out_last_q) begin
+      // Count the tile one cycle after its last beat
+      // This keeps the 16-bit count off the path from the raw tready port.
+      tile_end_q <= beat_accept & out_last_q;
+      if (tile_end_q) begin
         tile_done_toggle_q <= ~tile_done_toggle_q;
         tile_count_q <= tile_count_q + 16'd1;
       end
