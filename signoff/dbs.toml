@@ -27,3 +27,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched into 16 chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["func"]
+stages = 2
+reason = "Each reset port is asynchronous to the block and enters a two-stage synchronizer on its own clock, which synchronizes both assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "In scan test the synchronizers are bypassed so that the ports drive the resets directly, and the tester holds both resets steady while it shifts"
