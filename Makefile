@@ -73,3 +73,46 @@ check-xcheck:
 # Continuous integration, as .ci/run calls it
 ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-fails
 	@echo "ci: all checks passed"
+
+# Project checks that signoff does not make
+.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails power-sources check-ir
+
+check-scan:
+	python3 scripts/scan_shift.py
+
+# Show the scan check failing on a netlist with two scan inputs swapped
+check-scan-fails:
+	@mkdir -p build/checks
+	@if python3 scripts/scan_shift.py --fault swap --out build/checks/scan-swap >build/checks/scan-swap.log 2>&1; then \
+	  echo "check-scan-fails: the check passed a bad netlist"; exit 1; fi
+	@grep "^FAIL  chain .* returns the pattern" build/checks/scan-swap.log
+	@echo "check-scan-fails: the check failed as expected"
+
+check-blend-loop:
+	$(OPENROAD) scripts/blend_loop_report.tcl
+
+# Show the blend loop check failing with every period cut by 30%
+check-blend-loop-fails:
+	@mkdir -p build/checks
+	@if BLEND_PERIOD_SCALE=0.7 BLEND_OUT=build/checks/blend_loop_fast $(OPENROAD) scripts/blend_loop_report.tcl >build/checks/blend_loop_fast.log 2>&1; then \
+	  echo "check-blend-loop-fails: the check passed a cut period"; exit 1; fi
+	@grep "^FAIL  blend loop worst slack" build/checks/blend_loop_fast.log
+	@echo "check-blend-loop-fails: the check failed as expected"
+
+check-clocks:
+	$(OPENROAD) scripts/clock_report.tcl
+
+# Show the clock check failing on the placed database, which has no tree
+check-clocks-fails:
+	@mkdir -p build/checks
+	@if CLOCK_DATABASE=$(RESULTS)/3_place.odb CLOCK_OUT=build/checks/clocks_placed $(OPENROAD) scripts/clock_report.tcl >build/checks/clocks_placed.log 2>&1; then \
+	  echo "check-clocks-fails: the check passed a database without a clock tree"; exit 1; fi
+	@grep "^FAIL  clock tree built" build/checks/clocks_placed.log
+	@echo "check-clocks-fails: the check failed as expected"
+
+power-sources:
+	$(OPENROAD) scripts/power_sources.tcl
+	signoff validate signoff/dbs.toml
+
+check-ir:
+	signoff run signoff/dbs.toml --only power,ir --out build/checks/signoff-ir

@@ -1,4 +1,4 @@
-include = "signoff/dbs.limits.toml"
+include = ["signoff/dbs.limits.toml", "signoff/dbs.power.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "ctrl_clk"]]
