@@ -40,3 +40,23 @@ scheme = "other"
 from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "In scan test the synchronizers are bypassed so that the ports drive the resets directly, and the tester holds both resets steady while it shifts"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Registers are word aligned, and the interface ignores address bits [1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[2*]", "s_axil_wdata[3*]", "s_axil_wstrb[3]"]
+reason = "No register holds a bit above 17, so write data bits [31:18] and the byte enable of bits [31:24] are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "Every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[19]", "s_axil_rdata[22]", "s_axil_rdata[25]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "No register holds a bit above 17, and the block identifier 0x0DB50100 is 0 in these bits, so they read 0 at every offset"
