@@ -230,7 +230,7 @@ set table {}
 set means [dict create]
 foreach clock {core_clk ctrl_clk} {
   set period [get_property [get_clocks $clock] period]
-  # Signoff's limit: within 2% of the period or 300 ps of the mean, whichever is larger
+  # Allow 2% of the period or 300 ps from the mean, whichever is larger
   set limit [expr {max(0.02 * $period, 0.300)}]
   foreach corner $corners {
     set values {}
@@ -241,7 +241,7 @@ foreach clock {core_clk ctrl_clk} {
         set time [dict get $by_corner $corner]
         lappend values $time
         if {[dict exists $port_registers $pin]} {
-          lappend port_values $time
+          lappend port_values $pin $time
         }
       }
     }
@@ -251,12 +251,20 @@ foreach clock {core_clk ctrl_clk} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict set means $clock $corner $mean
     set port_spread 0.0
-    foreach time $port_values {
-      set port_spread [expr {max($port_spread, abs($time - $mean))}]
+    set worst_pin none
+    set over 0
+    foreach {pin time} $port_values {
+      if {abs($time - $mean) > $limit} {
+        incr over
+      }
+      if {abs($time - $mean) > $port_spread} {
+        set port_spread [expr {abs($time - $mean)}]
+        set worst_pin $pin
+      }
     }
     lappend table [format "%-9s %-5s %9d %9.3f %9.3f %9.3f %9.3f %9d %9.3f %9.3f" \
-      $clock $corner [llength $values] $earliest $mean $latest [expr {$latest - $earliest}] [llength $port_values] $port_spread $limit]
-    verdict [expr {$port_spread <= $limit}] [format "%s %s port registers within %.3f ns of the mean arrival (worst %.3f)" $clock $corner $limit $port_spread]
+      $clock $corner [llength $values] $earliest $mean $latest [expr {$latest - $earliest}] [expr {[llength $port_values] / 2}] $port_spread $limit]
+    verdict [expr {$port_spread <= $limit}] [format "%s %s port registers within %.3f ns of the mean arrival (%d outside, worst %.3f at %s)" $clock $corner $limit $over $port_spread $worst_pin]
   }
 }
 puts ""

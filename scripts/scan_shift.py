@@ -101,6 +101,17 @@ def instance_body(text, name):
     return match.start(), text.index(");", match.start())
 
 
+def rename_instances(netlist, names):
+    """Give instances that share a net's name a suffix, so that the shift can still be simulated."""
+    text = netlist.read_text()
+    for name in names:
+        text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(name) + r"(\s+\()", r"\1" + name + r"_instance\2", text)
+        if count != 1:
+            raise ValueError(f"instance {name} found {count} times in the netlist")
+    netlist.write_text(text)
+    print(f"scan shift: renamed {len(names)} instances in the simulated copy")
+
+
 def inject_fault(netlist, flops, fault):
     """Swap the first two chains' scan inputs, or break one chain in the middle."""
     text = netlist.read_text()
@@ -228,6 +239,9 @@ def main():
 
     # Prepare the netlist and the pattern
     netlist = out / "netlist.v"
+    clashes = (out / "name_clashes.txt").read_text().split()
+    if not verdict(not clashes, f"no instance shares a net's name ({len(clashes)} do: {' '.join(clashes[:8])})"):
+        rename_instances(netlist, clashes)
     if options.fault:
         inject_fault(netlist, flops, options.fault)
     ports = port_widths(netlist)

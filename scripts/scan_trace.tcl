@@ -159,6 +159,15 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
 close $chain_file
 close $flop_file
 
+# Find instances that share a net's name, which Verilog does not allow
+set clash_file [open $out/name_clashes.txt w]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts $clash_file [$inst getName]
+  }
+}
+close $clash_file
+
 # Write the netlist for simulation
 write_verilog $out/netlist.v
 puts "scan trace: wrote $out/netlist.v"
