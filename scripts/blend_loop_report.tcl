@@ -94,6 +94,9 @@ if {[file exists $spef]} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  # The timer sees extracted parasitics only through a SPEF.
+  write_spef $out/extracted.spef
+  read_spef $out/extracted.spef
   puts "blend loop: parasitics extracted from the routed wires"
 } else {
   estimate_parasitics -placement

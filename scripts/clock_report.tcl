@@ -152,9 +152,16 @@ foreach inst [$block getInsts] {
 }
 set ::clock_tree_built [expr {$tree_cells > 0}]
 read_sdc constraints/func.sdc
-if {[regexp {(5_route|6_final)} [file tail $database]]} {
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "clock report: parasitics from $spef"
+} elseif {[regexp {(5_route|6_final)} [file tail $database]]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  # The timer sees extracted parasitics only through a SPEF.
+  write_spef $out/extracted.spef
+  read_spef $out/extracted.spef
 } else {
   estimate_parasitics -placement
 }
