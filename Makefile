@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG = $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG)
+BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 RESULTS = build/flow/results/ihp-sg13g2/dbs/base
 REPORTS = build/flow/reports/ihp-sg13g2/dbs/base
 STAGE = python3 scripts/flow_stage.py
@@ -12,8 +13,10 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/post_floorplan.tcl flow/keepout.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
+CTS_SCRIPTS = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
+  flow/ctrl_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
+.PHONY: synth floorplan place cts route final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
 
 # Synthesis, then its database, cell count and scan flip-flops
 synth:
@@ -35,6 +38,51 @@ place: floorplan
 	$(STAGE) place --after floorplan --inputs flow/config.mk $(PLACE_SCRIPTS) scripts/report_place.tcl \
 	  --outputs $(RESULTS)/3_place.odb -- \
 	  sh -c '$(ORFS) do-place && $(OPENROAD) scripts/report_place.tcl'
+
+# Clock trees, SRAM clock branch and timing repair
+cts: place
+	$(STAGE) cts --after place --inputs flow/config.mk $(CTS_SCRIPTS) \
+	  --outputs $(RESULTS)/4_cts.odb -- \
+	  sh -c '$(BACKEND) do-cts && $(OPENROAD) flow/cts_shift.tcl'
+	$(STAGE) cts-loop --after cts --inputs flow/cts_loop.tcl flow/blend_loop.tcl scripts/load_stage.tcl constraints/func.sdc \
+	  --outputs $(RESULTS)/4_cts.odb -- \
+	  $(OPENROAD) flow/cts_loop.tcl
+	$(STAGE) cts-report --after cts-loop --inputs scripts/load_stage.tcl scripts/report_cts.tcl scripts/timing_summary.tcl flow/clock_latency.tcl flow/blend_loop.tcl \
+	  --outputs $(REPORTS)/4_cts_clock.txt -- \
+	  $(OPENROAD) scripts/report_cts.tcl
+
+# Global route judged first, then antenna repair and detailed route
+ROUTE_SETTINGS = flow/config.mk flow/backend.mk flow/route.mk
+route: cts
+	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl scripts/timing_summary.tcl \
+	  --outputs $(RESULTS)/5_1_grt.odb -- \
+	  $(BACKEND) do-5_1_grt
+	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) \
+	  --outputs $(RESULTS)/5_2_route.odb -- \
+	  $(BACKEND) do-5_2_route
+
+# Fill, final database, netlist, parasitics and GDS
+final: route
+	$(STAGE) final --after route --inputs $(ROUTE_SETTINGS) \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds -- \
+	  sh -c '$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && $(BACKEND) do-gds'
+	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
+	  --outputs $(REPORTS)/6_final_timing.txt -- \
+	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'
+
+# Views for chip integration
+HANDOFF = build/handoff
+handoff: final
+	$(STAGE) handoff --after final --inputs scripts/handoff_model.tcl scripts/handoff_abstract.tcl constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(HANDOFF)/dbs.gds $(HANDOFF)/dbs.lef $(HANDOFF)/dbs_slow.lib $(HANDOFF)/dbs_fast.lib $(HANDOFF)/dbs_pins.csv -- \
+	  sh -c 'mkdir -p $(HANDOFF) && \
+	    DBS_CORNER=slow $(OPENROAD) scripts/handoff_model.tcl && \
+	    DBS_CORNER=fast $(OPENROAD) scripts/handoff_model.tcl && \
+	    $(OPENROAD) scripts/handoff_abstract.tcl && \
+	    cp $(RESULTS)/6_final.gds $(HANDOFF)/dbs.gds && \
+	    cp $(RESULTS)/6_final.v $(HANDOFF)/dbs.v && \
+	    cp $(RESULTS)/6_final.spef $(HANDOFF)/dbs.spef && \
+	    cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/'
 
 # Continuous integration through global placement
 ci-flow: place

@@ -1,0 +1,61 @@
+# Control clock balance
+
+# Delay the ctrl_clk tree at its root until its registers arrive with the
+# core_clk registers that exchange data with them. Buffers of the tree's
+# own kind keep the two in step at both corners.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ctrl_port [$block findBTerm ctrl_clk]
+set ctrl_net [$ctrl_port getNet]
+set port_box [$ctrl_port getBBox]
+set crossing [::clock_latency::crossing_registers core_clk ctrl_clk]
+utl::info FLW 920 "ctrl_clk: [dict size $crossing] core_clk registers exchange data with ctrl_clk"
+
+proc ::ctrl_clock_gap {crossing} {
+  estimate_parasitics -placement
+  set core [::clock_latency::register_mean core_clk slow $crossing]
+  set control [::clock_latency::register_mean ctrl_clk slow]
+  return [list [expr {$core - $control}] $core $control]
+}
+
+lassign [::ctrl_clock_gap $crossing] gap core control
+utl::info FLW 921 [format "ctrl_clk: core_clk %.3f ns, ctrl_clk %.3f ns at slow" $core $control]
+
+proc ::ctrl_clock_delay {index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm ctrl_clk]
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set x [expr {double([[$port getBBox] xMin]) / $dbu}]
+  set y [expr {double([[$block getCoreArea] yMin]) / $dbu + 16}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list $x $y] -buffer_name ctrl_clock_delay_$index
+}
+
+# Measure one buffer, then add the count that closes the gap
+set added 0
+if {$gap > 0.05} {
+  ::ctrl_clock_delay $added
+  incr added
+  set before $gap
+  lassign [::ctrl_clock_gap $crossing] gap core control
+  set step [expr {max(0.02, $before - $gap)}]
+  set more [expr {int(round($gap / $step))}]
+  for {set index 0} {$index < $more && $added < 40} {incr index} {
+    ::ctrl_clock_delay $added
+    incr added
+  }
+  lassign [::ctrl_clock_gap $crossing] gap core control
+  utl::info FLW 922 [format "ctrl_clk: %d delay buffers of %.3f ns, gap %.3f ns" $added $step $gap]
+
+  # Trim by single buffers
+  while {$gap > $step / 2 && $added < 40} {
+    ::ctrl_clock_delay $added
+    incr added
+    lassign [::ctrl_clock_gap $crossing] gap core control
+    utl::info FLW 923 [format "ctrl_clk: %d delay buffers, gap %.3f ns" $added $gap]
+  }
+}
+utl::info FLW 924 [format "ctrl_clk: core_clk %.3f ns, ctrl_clk %.3f ns at slow after %d buffers" $core $control $added]
