@@ -69,7 +69,8 @@
       "+test=ctrl_reset",
       "+test=bist",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -353,9 +353,63 @@ def make_framing():
     case.write(case.run())
 
 
+def alternating(amplitude):
+    # A tone at Doppler bin 16 alone, in every range bin
+    return [[word(amplitude if p % 2 == 0 else -amplitude, -amplitude if p % 2 == 0 else amplitude)
+             for _ in range(RANGE_BINS)] for p in range(PULSES)]
+
+
+def make_corners():
+    # Range walk and range limits, the centroid clamp, tile length 0 and the loop switched off
+    generator = random.Random(17)
+    case = Case("corners")
+    near = map_geometry(0x5000, 0x60, 10, 0x50, -2, -30)
+    x = (65535 * model.cos_sin(0x2000)[1] + 2048) >> 12
+    y = (65535 * model.cos_sin(0x2000)[0] + 2048) >> 12
+    far = dict(range_start=0xFF00, range_step=0xFFF, angle_center=0x2000, angle_step=0x30,
+               tile_x0=(x - 16 * 256) & 0x3FFFF, tile_y0=(y - 16 * 256) & 0x3FFFF)
+
+    # Read nothing, then only the last stored range bin
+    case.set_config(config(lock_en=1, loop_gain=3, range_walk=-64 & 0x7F, tile_subpatches=0, **near), 0, 0)
+    case.set_config(config(lock_en=1, loop_gain=3, range_walk=63, tile_subpatches=0, **near), 1, SUBPATCH + 1024)
+    case.add_subpatch(random_samples(generator, 8000))
+    case.add_subpatch(alternating(20000))
+
+    # Saturate the range, with a tile length taken from its first subpatch
+    case.set_config(config(lock_en=1, loop_gain=3, tile_subpatches=2, **far), 2, 2 * SUBPATCH + 1024)
+    case.set_config(config(lock_en=0, loop_gain=3, doppler_init=0x0345, tile_subpatches=5, **far),
+                    3, 3 * SUBPATCH + 1024)
+    case.set_config(config(lock_en=1, loop_gain=0, doppler_init=0x0345, tile_subpatches=1, **far),
+                    4, 4 * SUBPATCH + 1024)
+    for _ in range(4):
+        case.add_subpatch(scene(generator, doppler_bins=-5.3, accel=0, noise=0.05, targets=6, clutter=0.3))
+
+    # Open a tile of 255 subpatches, which must not drain
+    case.set_config(config(lock_en=1, loop_gain=0, doppler_init=0x0345, tile_subpatches=255, **far),
+                    6, 6 * SUBPATCH + 1024)
+    case.add_subpatch(scene(generator, doppler_bins=-5.3, accel=0, noise=0.05, targets=6, clutter=0.3))
+    block = case.run()
+    print(f"make_cases: corners centroids {block.centroids}, offsets {[f'{f:04x}' for f in block.doppler_est]}")
+    case.write(block)
+
+
+def make_bist():
+    # Thirteen subpatches around the memory tests of the traffic, two after the sweep over every macro
+    # The scenes are weak, so that a small error in one power moves the centroid.
+    generator = random.Random(18)
+    case = Case("bist")
+    cfg = config(lock_en=1, loop_gain=2, doppler_init=0x0C00, accel=0x0011, range_walk=3,
+                 tile_subpatches=1, **map_geometry(0xA000, 0x90, 16, 0x60, -34, -33))
+    case.set_config(cfg, 0, 0)
+    for _ in range(15):
+        case.add_subpatch(scene(generator, doppler_bins=2.7, accel=17, noise=0.004, targets=0, clutter=0.03))
+    print(f"make_cases: bist keeps {kept_fraction(cfg):.2f} of the deposits")
+    case.write(case.run())
+
 def main():
     makers = {"workload": make_workload, "tiles": make_tiles, "one_pixel": make_one_pixel,
-              "distances": make_distances, "full_scale": make_full_scale, "framing": make_framing}
+              "distances": make_distances, "full_scale": make_full_scale, "framing": make_framing,
+              "corners": make_corners, "bist": make_bist}
     chosen = sys.argv[1:] or list(makers)
     for name in chosen:
         makers[name]()

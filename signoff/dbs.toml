@@ -60,3 +60,23 @@ reason = "Every AXI4-Lite response is OKAY"
 what = "constant_output"
 names = ["s_axil_rdata[19]", "s_axil_rdata[22]", "s_axil_rdata[25]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
 reason = "No register holds a bit above 17, and the block identifier 0x0DB50100 is 0 in these bits, so they read 0 at every offset"
+
+[[coverage.exclude]]
+module = "dbs_fft_twiddle"
+text = ["5'd11:", "5'd13:", "5'd16:", "5'd17:", "5'd19:", "5'd20:", "5'd22:", "5'd23:", "5'd24:", "5'd25:", "5'd26:", "5'd27:", "5'd28:", "5'd29:", "5'd30:", "5'd31:"]
+reason = "The first twiddle takes exponents n3 (k1 + 2 k2) with n3 up to 7 and k1 + 2 k2 up to 3, the second 4 m3 (q1 + 2 q2) up to 12, so these exponents never occur. The table still lists all 32 entries."
+
+[[coverage.exclude]]
+module = "dbs_sincos"
+text = ["default: quarter"]
+reason = "Both table indices are at most 64 (j and 64 - j with j from 0 to 63), so the 7-bit position never exceeds 64"
+
+[[coverage.exclude]]
+module = "dbs_clutter_lock"
+text = ["$signed({1'b0, CENTROID_LIMIT});"]
+reason = "A positive centroid reaches at most 15 bins (3,840 of the 4,095 limit), because the largest signed Doppler bin is 15. Only a negative centroid (all power in bin -16) can clamp, and the corners run covers that arm."
+
+[[coverage.exclude]]
+module = "dbs_reset_sync"
+text = ["test_mode ? rst_in_n"]
+reason = "test_mode is held at 0 in the func mode that the testbench runs, and the scan shift simulation drives the bypass"
