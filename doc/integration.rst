@@ -72,7 +72,10 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 um wide in pairs at a 75.6 um
 pitch over the whole core. Connect them from TopMetal2. The block's static
 drop of at most 3% per rail is computed with the supply fed only where the
 chip's TopMetal2 straps cross the block's straps. The assumed chip grid is
-horizontal TopMetal2 pairs at a 151.2 um pitch, every second TopMetal1 pitch.
+horizontal TopMetal2 pairs at a 151.2 um pitch, every second TopMetal1 pitch,
+centred on the core, with VDD and VSS 12.2 um apart as in a TopMetal1 pair.
+``scripts/power_sources.tcl`` writes these crossings into
+``signoff/dbs.power.toml``.
 A sparser chip grid raises the block's drop. The chip's own drop down to those
 crossings adds to the block's and is part of the chip's budget.
 
