@@ -63,9 +63,9 @@ route: cts
 
 # Fill, final database, netlist, parasitics and GDS
 final: route
-	$(STAGE) final --after route --inputs $(ROUTE_SETTINGS) \
+	$(STAGE) final --after route --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds -- \
-	  sh -c '$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && $(BACKEND) do-gds'
+	  sh -c '$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
 	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
 	  --outputs $(REPORTS)/6_final_timing.txt -- \
 	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'

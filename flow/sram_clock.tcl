@@ -67,7 +67,7 @@ dict for {channel pins} $channels {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set buffer [::sram_buffer sram_clock_$channel sg13g2_buf_4 $x $y]
+  set buffer [::sram_buffer sram_clock_${channel}_buffer sg13g2_buf_4 $x $y]
   set net [::sram_net sram_clock_$channel]
   [$buffer findITerm X] connect $net
   foreach pin $pins {
