@@ -678,12 +678,21 @@ stream pins. The outline is a rectangle of aspect 1.5, wider than tall.
 
 The starting utilization of 54% counts the standard cells of the scan netlist
 (before the clock tree and repair) plus the macros, over the core area less the
-keep-out. The first full synthesis gives 710,521 um\ :sup:`2` of scan-netlist
-cells and 1,203,010 um\ :sup:`2` of macros, so the core needs
-1,913,531 / 0.54 = 3,543,576 um\ :sup:`2` outside the keep-out and
-3,606,076 um\ :sup:`2` with it. At 1.5:1 that is a core of 2,333 x 1,546 um.
-With the margins to the row grid the die is 2,353.44 x 1,568.70 um. The
-outline is fixed at RTL freeze and never grows.
+keep-out. The frozen RTL gives 711,459 um\ :sup:`2` of scan-netlist cells
+(44,189 logic cells) and 1,203,010 um\ :sup:`2` of macros, so the core needs
+1,914,469 / 0.54 = 3,545,313 um\ :sup:`2` outside the keep-out. With a margin
+of 21 sites and 3 rows to the die edge, the keep-out takes
+(250 - 10.08) x (250 - 11.34) = 57,259 um\ :sup:`2` of the core, and at 1.5:1
+on the row and site grid the core is 2,333.28 x 1,546.02 um (409 rows). The
+die is 2,353.44 x 1,568.70 um, and the starting utilization is 53.9%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen after the first routed pass, with the content of commit
+43c81cc, and the outline above was fixed with it (``FROZEN_DIE_HEIGHT`` in
+``flow/floorplan.py``). From then on the outline never grows, and an RTL
+change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

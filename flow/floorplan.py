@@ -29,6 +29,12 @@ MAP_CHANNEL = 130.0
 MAP_CHANNEL_MIN = 100.0
 BACK_GAP = 30.0
 
+# Frozen outline
+# RTL freeze fixed the outline from the scan netlist of the frozen RTL
+# (711,459 um2 of cells and 1,203,010 um2 of macros at 54%). The die stays
+# 2,353.44 x 1,568.70 um from then on, whatever later netlists need.
+FROZEN_DIE_HEIGHT = 1568.70
+
 # Grid
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -90,6 +96,10 @@ def main():
     b = -(2 * MARGIN_X + 2 * ASPECT * MARGIN_Y)
     c = 4 * MARGIN_X * MARGIN_Y - keepout_in_core - free_area
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+
+    # Hold the frozen outline
+    print(f"floorplan: 54% utilization asks for a die {die_height:.2f} um tall, the frozen outline is {FROZEN_DIE_HEIGHT:.2f} um")
+    die_height = FROZEN_DIE_HEIGHT
 
     # Fit the map column below the keep-out, narrowing its channels first
     map_pairs = (("u_tile0_odd", "u_tile1_odd"), ("u_tile0_even", "u_tile1_even"))
