@@ -743,14 +743,19 @@ Clock structure
 ---------------
 
 Both clock pins enter at the middle of the south edge. The ``core_clk`` tree
-runs a trunk north through the middle region and branches to the dwell
-channels, the middle logic and the map channels. Leaf clusters hold at most 8
-sinks because of the kit's fanout limit of 8. The SRAM clock pins are taken
-off the tree ahead of the leaf level, so that they arrive earlier than the
-registers by a designed advance. The advance is sized from the Liberty hold
-ranges of the macro inputs (data and mask hold up to 1.22 ns, address hold up
-to 1.38 ns at the slow corner), which puts it near 0.7 to 1.0 ns. It gives the
-read path more time and removes most hold delay at the macro inputs, while
-the write paths into the macros keep more than 6 ns. The ``ctrl_clk`` tree is
-balanced to the same insertion delay as ``core_clk`` at the registers that
-cross between the two domains.
+runs from there to the dwell channels, the middle logic and the map channels.
+Leaf clusters hold at most 8 sinks because of the kit's fanout limit of 8.
+
+The 24 SRAM clock pins (port and BIST clocks of the eight macros) do not hang
+on the register tree. A branch of their own leaves the root: a head buffer at
+the clock pin, one buffer beside each macro column and one in each channel, so
+that the macros are clocked earlier than the registers by a designed advance.
+The advance is sized from the Liberty hold ranges of the macro inputs (data and
+mask hold up to 1.22 ns, address hold up to 1.38 ns at the slow corner), which
+puts it near 0.7 to 1.0 ns at slow. It gives the read path more time and
+removes most hold delay at the macro inputs. The data and address paths into
+the macros keep several nanoseconds. The closest macro inputs are the enables,
+which carry the stall across the die from the map side.
+
+The ``ctrl_clk`` tree is balanced to the ``core_clk`` registers that exchange
+data with the control domain, by buffers at its root.
