@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Setup
+figures are at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns
+uncertainty, hold figures at the fast corner. A dash means the run did not
+reach the stage that gives the figure. Records of the runs are the ``.rst``
+files beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+     - Record
+   * - first synthesis, two lanes
+     - 8c96bdd
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 633,097 logic, 710,521 scan
+     - ``first_synthesis.rst``
+   * - first synthesis, one lane
+     - 09f633e (scratch copy)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 620,519 logic, 695,244 scan
+     - ``first_synthesis.rst``
+   * - placement 1
+     - 8c96bdd
+     - detailed placement
+     - -2.80
+     - -5.65
+     - not read
+     - -
+     - -
+     - not read
+     - ``placement.rst``
+   * - placement 2
+     - 2fdec64
+     - detailed placement
+     - +0.013
+     - 0
+     - -0.424 (ideal clocks)
+     - -
+     - -
+     - 750,922
+     - ``placement.rst``
+   * - clock tree
+     - 170e03b
+     - clock tree, repaired
+     - +0.086
+     - 0
+     - +0.030
+     - -
+     - -
+     - 822,497
+     - ``clock_tree_and_global_route.rst``
+   * - global route
+     - 7ce1a9b
+     - global route, repaired
+     - -0.387
+     - -4.738
+     - +0.001
+     - 0
+     - -
+     - 836,972
+     - ``clock_tree_and_global_route.rst``
