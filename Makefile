@@ -164,3 +164,15 @@ power-sources:
 
 check-ir:
 	signoff run signoff/dbs.toml --only power,ir --out build/checks/signoff-ir
+
+# Whole sign-off from a clean checkout
+# The flow runs to the hand-off views, then signoff judges the block and the
+# project's own checks cover what it does not measure.
+.PHONY: signoff signoff-checks
+signoff-checks: final
+	$(MAKE) check-model check-xcheck check-floorplan check-floorplan-fails
+	$(MAKE) check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails
+
+signoff: handoff
+	signoff run signoff/dbs.toml --out build/signoff/dbs
+	$(MAKE) signoff-checks
