@@ -110,7 +110,7 @@ clean-flow:
 # Function checks of every landing
 .PHONY: ci ci-function check-model check-xcheck
 ci-function:
-	signoff run signoff/dbs.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+	signoff run signoff/dbs.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
 check-model:
 	python3 model/check_model.py
