@@ -32,7 +32,7 @@ set macros 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set macros [expr {$macros + double([$box dx]) * [$box dy]}]
+    set macros [expr {$macros + double([$box getDX]) * [$box getDY]}]
   }
 }
 set out [open $reports/6_final_timing.txt a]
