@@ -81,6 +81,3 @@ the fanout limit.
 The first detailed route ended when the session that had started it ended,
 after its second iteration. It was started again from the same global route.
 
-``runs/layout.png`` shows this global-route database. It was drawn by
-``scripts/placed_image.py`` from a DEF that openroad wrote from
-``5_1_grt.odb``, with the routing left out.
