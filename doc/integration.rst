@@ -26,11 +26,12 @@ Views
    * - Netlist
      - ``dbs.v``
    * - Parasitics
-     - ``dbs_slow.spef``, ``dbs_fast.spef``
+     - ``dbs.spef``
    * - Constraints
-     - ``dbs_func.sdc``, ``dbs_shift.sdc``
+     - ``func.sdc``, ``shift.sdc``
    * - Pin order
-     - ``dbs_pins.txt``, each pin with its edge, layer and position
+     - ``dbs_pins.csv``, each pin with its edge, position along the edge,
+       direction, layer and coordinates
 
 Placement
 ---------
