@@ -46,15 +46,21 @@ that its two ports never enable one word on one edge.
        reset values, no false interrupt, input stopping at the subpatch
        boundary with ``ENABLE`` clear.
    * - ``bist``
-     - A BIST request in mid-traffic on a dwell macro and a map macro, write
-       and read-back, ``bist_sel`` changed while the request is held, traffic
-       bit-exact.
+     - BIST requests in mid-traffic on all eight macros and both ports of each
+       map macro, write and read-back, withdrawn requests, ``bist_sel``
+       changed while the request is held, and requests for the filling tile
+       that stall the datapath with cells inside it; traffic bit-exact.
    * - ``framing``
      - Each kind of framing error, ``FRAME_ERRORS`` and the interrupt, and
        bit-exact recovery.
    * - ``registers``
-     - Reset values, byte strobes, address and data in either order, a read
-       and a write on one edge, W1C against events, ``ID`` and ``irq``.
+     - Reset values, every byte lane alone, address and data in either order,
+       a read and a write on one edge, a held read response, W1C against
+       events, ``FRAME_ERRORS`` saturation, ``ID`` and ``irq``.
+   * - ``corners``
+     - ``RANGE_WALK`` at -64 and 63, the range limit, the centroid clamp,
+       ``TILE_SUBPATCHES`` at 0 and 255, ``LOCK_EN`` off for one subpatch and
+       ``ENABLE`` cleared in mid-subpatch.
 
 Project checks
 --------------
@@ -86,3 +92,33 @@ rest. Each one is seen to fail on a bad input by its own make target.
    * - Utilization, clock skew, insertion delay, SRAM clock advance
      - ``make check-clocks``
      - see the target's own fail run
+
+Mutants and coverage
+--------------------
+
+``signoff`` draws 30 mutants over all modules and 20 more in control logic.
+The runs catch 27 of 30 and 19 of 20. The four survivors cannot be seen at the
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can see it
+   * - ``dbs_clutter_lock.sv`` line 107, bit 27 of the power sum stuck at 0
+     - The FFT scaling bounds the power sum of a subpatch below about
+       2\ :sup:`21.2`, so bits 22 and up never set.
+   * - ``dbs_fft_twiddle.sv`` line 172, a sign flag without reset
+     - Until its first load the flag only meets a product register that is
+       zero, and a negated zero is zero.
+   * - ``dbs_clutter_lock.sv`` line 208, bit 31 of the negative moment stuck at 1
+     - Only bit 36, the sign, of that difference is read.
+   * - ``dbs_comp.sv`` line 309, the centroid hold clear
+     - It differs only when a centroid is taken while the first-subpatch flag
+       is set, and that flag falls before any centroid can exist.
+
+All runs together reach 100% of the lines and branches. The exclusions in
+``signoff/dbs.toml`` each give their reason: twiddle exponents that the
+factoring never forms, an unreachable table default, the positive centroid
+clamp, and the test-mode bypass of the reset synchronizers, which the scan
+shift check drives instead.
