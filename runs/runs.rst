@@ -80,3 +80,13 @@ files beside this table.
      - -
      - 836,972
      - ``clock_tree_and_global_route.rst``
+   * - detailed route and first whole sign-off
+     - fcbc2be
+     - final database, GDS, whole sign-off run
+     - -1.569 (sign-off)
+     - -4.739 (sign-off)
+     - -0.131 at ``scan_out`` (sign-off)
+     - 0
+     - 0 (router); kit DRC clean
+     - 837,200
+     - ``detailed_route.rst``, ``first_signoff.rst``

@@ -12,59 +12,57 @@ SRAM macros.
 
 ## Targets and results
 
-The figures come from commit fcbc2be (frozen RTL, content of commit 43c81cc).
-The block is not signed off: detailed routing had not finished when these
-figures were taken, so timing is from the clock tree and global route stages
-with estimated wires, and the layout checks have not run. The picture shows
-the placed block.
+The figures come from the first whole sign-off run, `signoff run
+signoff/dbs.toml`, on the routed block of commit fcbc2be (frozen RTL), and from
+the project's own checks on the same database (`runs/first_signoff.rst`). The
+block is not signed off: the run ends in SIGNOFF FAIL, and every miss
+stands in `signoff/pending`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Core clock setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.695 ns, slack at least 0 | -0.387 ns (TNS -4.738 ns) at global route, +0.086 ns after the clock tree | global route, clock tree |
-| Hold at fast (1.32 V, -40 C), 50 ps uncertainty | slack at least 0 | +0.001 ns at global route | global route |
-| Blend loop (`blend_loop` group) at slow | positive slack | +0.317 ns at global route, +1.041 ns after the tree | global route, clock tree |
-| Throughput | at most 2,112 cycles per subpatch | 2,105 cycles, 2 lanes | bench `workload` |
-| Clutter-lock turnaround | within 64 cycles | 57 cycles | bench `workload` |
-| Starting utilization | 54% | 53.9% | floorplan |
-| Outline | 1.5:1, wider than tall | 2,353.44 x 1,568.70 um | floorplan |
-| Keep-out | 250 x 250 um at the north-east corner | placement and Metal1 to Metal3 clear, 57 of 57 floorplan items | `make check-floorplan` on the placed block |
-| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,189 logic cells | synthesis |
-| Register clock arrival at ports | within 300 ps of the mean | up to 0.748 ns at slow, 85 registers outside | `make check-clocks` after the tree |
-| SRAM clock advance at slow | 0.7 to 1.0 ns (plan) | 0.88 to 0.91 ns after the tree, 1.02 to 1.06 ns at global route | clock tree, global route |
-| Scan | 16 chains, shift at 20 MHz | 16 chains of 295 to 337 flip-flops shift correctly | `make check-scan` after the tree |
-| Static IR drop per rail | at most 3% | not measured | none |
-| DRC and LVS | clean | not run | none |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff `coverage` |
-
-The records in `runs/` give the commit of each run and the reports behind each
-figure.
+| Setup at slow (1.08 V, 125 C), 8.695 ns, 5% OCV, 0.26 ns uncertainty | slack at least 0 | -1.569 ns on 8 of 12,619 endpoints, all on the BIST read-back | open |
+| Hold at slow, typical and fast, 50 ps uncertainty | slack at least 0 | met between registers; -0.131 ns at fast from scan chain ends to `scan_out` | open |
+| Control clock, 17.39 ns, with the clock pin skew between the clocks | slack at least 0 | met | closed |
+| Blend loop (`blend_loop` group) at slow | positive slack | +0.793 ns, no hold delay inside the loop | closed |
+| Throughput | at most 2,112 cycles per subpatch | 2,105 cycles with 2 lanes; clutter-lock turnaround 57 cycles | closed |
+| Port registers against the mean clock arrival | within 0.5 ns (with macros) | 0.838 ns at slow, 85 of 408 registers over | open |
+| Slew and capacitance | Liberty limits | 321 slew and 92 capacitance pins over at slow | open |
+| Power on the sustained workload, typical corner | not limited | 95.6 mW | recorded |
+| Static IR drop per rail | at most 3% | 0.20% on VDD, 0.17% on VSS, fed at the assumed chip strap crossings | closed |
+| Starting utilization | 54% | 53.9%; 57.5% after the tree and repair | closed |
+| Outline | 1.5:1, wider than tall | 2,353.44 x 1,568.70 um, frozen | closed |
+| Keep-out | 250 x 250 um at the north-east corner, nothing below Metal4 | 57 of 57 floorplan items on the placed block | closed |
+| Routing | no violation, Metal1 to Metal5, supply on TopMetal1 | 0 router violations, 0 antenna violations | closed |
+| DRC and LVS | clean | DRC clean with the kit deck (3 of 3 items), LVS clean (11 of 11) | closed |
+| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,189 logic cells, 53,033 placed cells | closed |
+| SRAM clock advance | 0.7 to 1.0 ns at slow (plan) | 1.055 to 1.068 ns at slow, 0.505 to 0.510 ns at fast | closed |
+| Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,336 flip-flops and shift correctly | closed |
+| Function | bit-exact against the model | 11 of 11 runs on RTL, and on the synthesized and final netlists from 4 starts each | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | closed |
+| Coverage | 90% of lines and branches | 100% and 100% | closed |
+| Equivalence | final netlist against synthesis and RTL | proved; 24 of 19,046 RTL points rest on random cycles | closed |
 
 ## Status
 
-Closed:
+Closed: the RTL of every unit at full size, frozen, with its testbench,
+mutants and coverage; the floorplan, power grid, scan chains, clock tree and
+routing of the plan; equivalence, crossings, structure, gate-level simulation,
+power and static IR drop in sign-off.
 
-- RTL of every unit at full size, frozen; the testbench passes all eleven
-  runs bit-exact against the reference model, on RTL and on the synthesized
-  and placed netlists from random starts.
-- Mutants and coverage meet their bars; the four-state reset check passes.
-- Floorplan, power grid, scan chains, placement and the clock tree as the plan
-  designs them; the outline is frozen.
-- Crossings, structure and equivalence pass on the clock-tree and global-route
-  databases.
+Open, each in `signoff/pending` with its figure and cause:
 
-Open (each stands in `signoff/pending` with its figure):
-
-- Detailed routing does not converge yet: 16,006 violations after the first
-  iteration and 3,614 after the third, with congestion at the mouths of the
-  dwell channels. There is therefore no final database, GDS or hand-off view,
-  and the layout, decks and timing checks of `signoff` fail for want of
-  `6_final.odb`.
-- Setup at slow misses by 0.387 ns at global route.
-- The core clock reaches the registers west of the dwell column up to 1.3 ns
-  late, because the tree crosses the macro column; a branch through the dwell
-  channels is needed.
-- Static IR drop, power, DRC and LVS have not run.
+- Setup at slow misses by 1.569 ns on the BIST read-back, which selects the
+  capture flip-flops of the dwell macros across the die in one cycle.
+- Scan chain ends drive `scan_out` with no hold delay in the functional mode.
+- The core clock reaches the registers west of the dwell column up to 0.84 ns
+  after the mean, because the tree crosses the macro column. A branch through
+  the dwell channels is needed.
+- Slew and capacitance limits are broken on the long BIST nets to the dwell
+  macros and on nets left unbuffered by the repair at global route.
+- The scan chain ends reach `scan_out` with no port buffer.
+- `runs/signoff.csv` is not recorded yet.
+- No ECO stage has run on the routed database yet, and the hand-off views come
+  from this failing layout.
 
 ## Using the repository
 
