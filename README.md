@@ -62,7 +62,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - The scan chain ends reach `scan_out` with no port buffer.
 - `runs/signoff.csv` is not recorded yet.
 - No ECO stage has run on the routed database yet, and the hand-off views come
-  from this failing layout.
+  from this failing layout. Their SPEF was written before four clock buffers
+  were renamed in the final stage and lacks those four nets.
 
 ## Using the repository
 
