@@ -223,7 +223,9 @@ count from the mean clock arrival at the port registers.
      - 64
      - ``core_clk``
      - south
-     - read data; a map macro's read returns zero in bits [63:32]
+     - read data, four rising edges after the edge that sampled ``bist_ren``
+       (see the BIST hand-over in :doc:`specification`); a map macro's read
+       returns zero in bits [63:32]
    * - ``test_mode``
      - in
      - 1

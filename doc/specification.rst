@@ -471,7 +471,13 @@ may happen in the cycle before or after it changes. The hand-over is:
 4. While ``bist_ack`` is high, the access presented on ``bist_men``,
    ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm`` in
    one cycle reaches the macro one cycle later, and read data appears on
-   ``bist_dout`` three rising edges after the edge that sampled the request.
+   ``bist_dout`` four rising edges after the edge that sampled the request.
+   One of the four is a read-back register beside the macro's column: the
+   dwell unit registers the selected dwell word in the dwell column, and
+   ``dbs_bist`` registers the selected map word, so that every macro reads
+   with the same latency. The read-back crosses the die from the dwell column
+   to the south pins, and in one cycle it missed setup at slow (run record
+   *First whole sign-off run*).
 5. When ``bist_req`` falls, ``bist_ack`` falls, BIST_EN falls after two quiet
    cycles, and the owner takes the macro back after two more. The contents
    count as lost: a dwell set is empty, and a map tile is cleared (512 cycles)

@@ -70,6 +70,8 @@ module dbs_bist (
   logic        grant;
   logic        readback;
   logic [63:0] readback_value;
+  logic [31:0] map_readback_q;
+  logic        readback_q;
 
   // Register the request and hold the selection of its rising edge
   // A request that rises during the previous release keeps its selection.
@@ -243,14 +245,25 @@ module dbs_bist (
   end
 
   // Select the captured data of the taken macro
+  // The dwell unit registers its read-back beside the dwell column, so the
+  // map read-back takes one register here too, and the load window follows
+  // the data by the same edge. Every macro then reads with one latency.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_readback_q <= '0;
+      readback_q <= 1'b0;
+    end else begin
+      map_readback_q <= target_port ? map_b_dout[target[1:0]] : map_a_dout[target[1:0]];
+      readback_q <= readback;
+    end
+  end
+
   always_comb begin
     readback_value = '0;
     if (!target_map) begin
       readback_value = dwell_bist_dout;
-    end else if (!target_port) begin
-      readback_value[31:0] = map_a_dout[target[1:0]];
     end else begin
-      readback_value[31:0] = map_b_dout[target[1:0]];
+      readback_value[31:0] = map_readback_q;
     end
   end
 
@@ -258,7 +271,7 @@ module dbs_bist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_dout <= '0;
-    end else if (readback) begin
+    end else if (readback_q) begin
       bist_dout <= readback_value;
     end
   end

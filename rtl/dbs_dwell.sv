@@ -135,6 +135,7 @@ module dbs_dwell (
   logic [8:0]  address_b;
   logic [63:0] write_mask;
   logic [63:0] macro_dout [4];
+  logic [63:0] bist_selected;
   logic [63:0] selected_dout;
   logic [3:0]  macro_read;
   logic [3:0]  macro_write;
@@ -427,10 +428,20 @@ module dbs_dwell (
   );
 
   // Return the data of the macro under test
+  // A register beside the column splits the read-back, which crosses the die
+  // from the capture flip-flops to the BIST registers at the south pins.
   always_comb begin
-    dwell_bist_dout = '0;
+    bist_selected = '0;
     for (int m = 0; m < 4; m++) begin
-      dwell_bist_dout = dwell_bist_dout | (macro_dout[m] & {64{dwell_bist_en[m]}});
+      bist_selected = bist_selected | (macro_dout[m] & {64{dwell_bist_en[m]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_bist_dout <= '0;
+    end else begin
+      dwell_bist_dout <= bist_selected;
     end
   end
 
