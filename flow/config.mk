@@ -59,7 +59,19 @@ export PRE_IO_PLACEMENT_TCL = $(DBS_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(DBS_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DBS_ROOT)/flow/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.03
+# 0.03 ns of hold margin left 0.04 to 0.13 ns of output hold misses at
+# sign-off, where the layout is extracted (run record First whole sign-off run).
+export HOLD_SLACK_MARGIN = 0.06
+# Design repair keeps a fifth of each Liberty slew and capacitance limit in
+# hand: nets that met the limits on global-route parasitics broke them on the
+# extracted layout (321 slew and 92 capacitance pins at slow in the first
+# whole sign-off run).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# Longest unbuffered signal wire that repair leaves (repair_place.tcl,
+# grt_pre.tcl). The nets that broke the limits ran 500 um and more from one
+# small gate.
+export DBS_MAX_WIRE_UM = 400
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -21,6 +21,14 @@ repair_design
 set_case_analysis 0 $scan_controls
 detailed_placement
 
+# Buffer long wires again
+# The tree and its repair add cells and move others, so the wire length cap
+# of placement (repair_place.tcl) is applied once more before routing.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(DBS_MAX_WIRE_UM) \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+
 # Release the blend loop nets
 # The tree stage marks them so that its hold repair leaves the loop
 # alone. No repair runs from here on, and the antenna repair must be

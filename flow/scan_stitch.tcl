@@ -145,6 +145,22 @@ foreach chain $chains {
   if {$tied ne "NULL"} {
     $sink disconnect
   }
+  if {$sink eq $port} {
+    # A port tied low in the RTL gets no port buffer at placement, so the
+    # chain end gets one here, beside the port.
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block scan_out_${index}_port]
+    $port connect $port_net
+    [$buffer findITerm X] connect $port_net
+    set sink [$buffer findITerm A]
+  }
   $sink connect $previous
   if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
     foreach iterm [$tied getITerms] {

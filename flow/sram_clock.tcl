@@ -5,9 +5,12 @@
 # buffer for each macro column and one in each channel. Their clock pins
 # then arrive earlier than the registers by the advance below, which covers
 # most of the macro input hold (1.2 to 1.4 ns at slow) and lengthens the
-# read path by as much.
-set ::sram_advance_low 0.80
-set ::sram_advance_high 1.00
+# read path by as much. The specification's range is 0.7 to 1.0 ns on the
+# routed block. Measured here on placement estimates, the advance read
+# 0.88 ns and grew to 1.06 ns once routed (run records Clock tree and global
+# route, Detailed route), so the window here sits 0.18 ns lower.
+set ::sram_advance_low 0.62
+set ::sram_advance_high 0.80
 
 set block [ord::get_db_block]
 set db [ord::get_db]
