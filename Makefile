@@ -14,9 +14,9 @@ FLOORPLAN_SCRIPTS = flow/floorplan.py flow/post_floorplan.tcl flow/keepout.tcl f
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_SCRIPTS = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
-  flow/ctrl_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
+  flow/ctrl_clock.tcl flow/west_clock.tcl flow/clock_leaves.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts route final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
+.PHONY: synth floorplan place cts route eco final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
 
 # Synthesis, then its database, cell count and scan flip-flops
 synth:
@@ -61,11 +61,19 @@ route: cts
 	  --outputs $(RESULTS)/5_2_route.odb -- \
 	  $(BACKEND) do-5_2_route
 
-# Fill, final database, netlist, parasitics and GDS
-final: route
-	$(STAGE) final --after route --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
+# Fill, then the ECO on the routed database (flow/eco.tcl): repair on
+# extracted parasitics, placement of the new cells, routing of the changed
+# nets only. Its database is 5_4_eco.odb.
+eco: route
+	$(STAGE) eco --after route --inputs $(ROUTE_SETTINGS) flow/eco.tcl scripts/timing_summary.tcl constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(RESULTS)/5_4_eco.odb -- \
+	  sh -c '$(BACKEND) do-5_3_fillcell && $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+
+# Final database, netlist, parasitics and GDS from the ECO database
+final: eco
+	$(STAGE) final --after eco --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds -- \
-	  sh -c '$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
+	  sh -c 'cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(BACKEND) do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
 	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
 	  --outputs $(REPORTS)/6_final_timing.txt -- \
 	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'
@@ -174,5 +182,8 @@ signoff-checks: final
 	$(MAKE) check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails
 
 signoff: handoff
-	signoff run signoff/dbs.toml --out build/signoff/dbs
-	$(MAKE) signoff-checks
+	@status=0; \
+	signoff run signoff/dbs.toml --out build/signoff/dbs || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; \
+	exit $$status
