@@ -174,3 +174,49 @@ Second review
        is written back, and a deposit outside the tile is discarded before
        lane addressing.
      - ``distances`` and ``workload`` (edge columns), model
+
+BIST read-back register
+-----------------------
+
+The read-back register beside the macro column adds one edge to every BIST
+read (see the BIST hand-over in :doc:`specification`). The ``bist`` run was
+extended to read every macro, and both ports of each map macro, in the
+sessions taken while the stream runs and in those taken while the block is
+idle. Every read gave its word, bit-exact, four edges after its sampling edge.
+This held for a read in the first cycle in which ``bist_ack`` is high, for
+reads with no idle cycle between them and right after a write, and for reads
+taken after ``bist_req`` fell. Note that a map tile is cleared before its
+test. The reads in the first acknowledged cycle return zero there, so they
+show the latency of that cycle only on the dwell macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A read taken in the last cycle in which ``bist_ack`` is high, after
+       ``bist_req`` has fallen, is due on ``bist_dout`` when ``bist_ack`` is
+       already low. The BIST hand-over does not say whether its data appear,
+       nor how many cycles ``bist_ack`` stays high after ``bist_req`` falls
+       (two in the ``bist`` run). With the load window closed one edge
+       early, the earlier ``bist`` run passed.
+     - medium
+     - None in the RTL, which returns the word at its fourth edge. The
+       ``bist`` run now reads in every cycle in which ``bist_ack`` is seen
+       high after the fall, and checks each word at its fourth edge and not
+       one edge before. The specification does not state this case yet.
+     - ``bist``
+   * - R3-2
+     - ``bist_dout`` has no specified value away from the edge at which read
+       data appear. In the ``bist`` run it holds the last word through the
+       hand-back, and it shows an earlier output of the macro from the second
+       edge after ``bist_ack`` rises until the first read data appear.
+     - low
+     - None in the RTL. A tester compares ``bist_dout`` only at the fourth
+       edge after each read. The specification does not state this yet.
+     - ``bist`` (printed, not checked)

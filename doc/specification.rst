@@ -471,7 +471,13 @@ may happen in the cycle before or after it changes. The hand-over is:
 4. While ``bist_ack`` is high, the access presented on ``bist_men``,
    ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm`` in
    one cycle reaches the macro one cycle later, and read data appears on
-   ``bist_dout`` four rising edges after the edge that sampled the request.
+   ``bist_dout`` four rising edges after the edge that sampled ``bist_ren``.
+   Every access taken while ``bist_ack`` is high completes: the data of a
+   read taken in the last cycle with ``bist_ack`` high appear at their fourth
+   edge, after ``bist_ack`` has fallen. ``bist_dout`` holds each read's data
+   until the next read's data appear or until ``bist_ack`` rises again; from
+   the rise of ``bist_ack`` until the first read data appear, its value is
+   not defined.
    One of the four is a read-back register beside the macro's column: the
    dwell unit registers the selected dwell word in the dwell column, and
    ``dbs_bist`` registers the selected map word, so that every macro reads
