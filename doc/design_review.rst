@@ -209,7 +209,8 @@ show the latency of that cycle only on the dwell macros.
      - None in the RTL, which returns the word at its fourth edge. The
        ``bist`` run now reads in every cycle in which ``bist_ack`` is seen
        high after the fall, and checks each word at its fourth edge and not
-       one edge before. The specification does not state this case yet.
+       one edge before. The BIST hand-over in :doc:`specification` now states
+       that every access taken while ``bist_ack`` is high completes.
      - ``bist``
    * - R3-2
      - ``bist_dout`` has no specified value away from the edge at which read
@@ -218,5 +219,7 @@ show the latency of that cycle only on the dwell macros.
        edge after ``bist_ack`` rises until the first read data appear.
      - low
      - None in the RTL. A tester compares ``bist_dout`` only at the fourth
-       edge after each read. The specification does not state this yet.
+       edge after each read. The BIST hand-over in :doc:`specification` now
+       states that the value is held until the next read and not defined
+       before the first.
      - ``bist`` (printed, not checked)
