@@ -14,7 +14,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.py flow/post_floorplan.tcl flow/keepout.tcl f
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_SCRIPTS = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
-  flow/ctrl_clock.tcl flow/west_clock.tcl flow/clock_leaves.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
+  flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts route eco final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
 

@@ -11,7 +11,7 @@ source $flow_dir/clock_repeaters.tcl
 detailed_placement
 source $flow_dir/gate_clock.tcl
 source $flow_dir/sram_clock.tcl
-source $flow_dir/west_clock.tcl
+source $flow_dir/strip_clock.tcl
 source $flow_dir/ctrl_clock.tcl
 detailed_placement
 source $flow_dir/clock_leaves.tcl
