@@ -14,7 +14,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.py flow/post_floorplan.tcl flow/keepout.tcl f
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_SCRIPTS = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
-  flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
+  flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/port_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts route eco final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
 
@@ -79,18 +79,7 @@ final: eco
 	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'
 
 # Views for chip integration
-HANDOFF = build/handoff
-handoff: final
-	$(STAGE) handoff --after final --inputs scripts/handoff_model.tcl scripts/handoff_abstract.tcl constraints/func.sdc constraints/shift.sdc \
-	  --outputs $(HANDOFF)/dbs.gds $(HANDOFF)/dbs.lef $(HANDOFF)/dbs_slow.lib $(HANDOFF)/dbs_fast.lib $(HANDOFF)/dbs_pins.csv -- \
-	  sh -c 'mkdir -p $(HANDOFF) && \
-	    DBS_CORNER=slow $(OPENROAD) scripts/handoff_model.tcl && \
-	    DBS_CORNER=fast $(OPENROAD) scripts/handoff_model.tcl && \
-	    $(OPENROAD) scripts/handoff_abstract.tcl && \
-	    cp $(RESULTS)/6_final.gds $(HANDOFF)/dbs.gds && \
-	    cp $(RESULTS)/6_final.v $(HANDOFF)/dbs.v && \
-	    cp $(RESULTS)/6_final.spef $(HANDOFF)/dbs.spef && \
-	    cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/'
+include mk/handoff.mk
 
 # Continuous integration through global placement
 ci-flow: place
@@ -180,6 +169,7 @@ check-ir:
 signoff-checks: final
 	$(MAKE) check-model check-xcheck check-floorplan check-floorplan-fails
 	$(MAKE) check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails
+	$(MAKE) check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
 signoff: handoff
 	@status=0; \

@@ -1,45 +1,240 @@
-# Abstract and pin order
+# Abstract of the block
 
-set results build/flow/results/ihp-sg13g2/dbs/base
-set views build/handoff
-file mkdir $views
-read_db $results/6_final.odb
-
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $views/dbs.lef
-puts "handoff: wrote $views/dbs.lef"
-
-# Write the pin order by edge
+source scripts/handoff_setup.tcl
+require_file $database
+read_db $database
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set rows {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set distances [list \
-        west [expr {$x - [$die xMin] / double($dbu)}] \
-        east [expr {[$die xMax] / double($dbu) - $x}] \
-        south [expr {$y - [$die yMin] / double($dbu)}] \
-        north [expr {[$die yMax] / double($dbu) - $y}]]
-      set edge west
-      foreach {side distance} $distances {
-        if {$distance < [dict get $distances $edge]} {
-          set edge $side
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+puts "handoff abstract: $database"
+
+proc fail {text} {
+  puts "handoff abstract: FAIL, $text"
+  exit 1
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+proc by_position {a b} {
+  foreach index {1 0 3 2} {
+    set order [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$order} {
+      return [expr {$order < 0 ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+# Cut one rectangle out of a list of rectangles
+proc subtract {boxes cut} {
+  lassign $cut cx1 cy1 cx2 cy2
+  set result {}
+  foreach box $boxes {
+    if {![overlaps $box $cut]} {
+      lappend result $box
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    if {$y1 < $cy1} { lappend result [list $x1 $y1 $x2 $cy1] }
+    if {$cy2 < $y2} { lappend result [list $x1 $cy2 $x2 $y2] }
+    set low [expr {max($y1, $cy1)}]
+    set high [expr {min($y2, $cy2)}]
+    if {$x1 < $cx1} { lappend result [list $x1 $low $cx1 $high] }
+    if {$cx2 < $x2} { lappend result [list $cx2 $low $x2 $high] }
+  }
+  return $result
+}
+
+# Find the keep-out by its routing obstructions
+set keepout ""
+set free_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$keepout ne "" && $coordinates ne $keepout} {
+    fail "routing obstructions in more than one place"
+  }
+  set keepout $coordinates
+  lappend free_layers [[$box getTechLayer] getName]
+}
+if {$keepout eq ""} {
+  fail "no keep-out obstruction in the database"
+}
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout && ![$blockage isSoft]} {
+    set placement_blocked 1
+  }
+}
+if {!$placement_blocked} {
+  fail "the keep-out has no hard placement blockage"
+}
+
+# Take the routing layers up to the supply straps, with the cuts between
+# A cut layer is free in the keep-out only between two free metal layers.
+set layers {}
+set below ""
+foreach layer [$tech getLayers] {
+  set type [$layer getType]
+  if {$type eq "ROUTING"} {
+    lappend layers $layer
+    if {[$layer getName] eq "TopMetal1"} break
+  } elseif {$type eq "CUT" && $below ne ""} {
+    lappend layers $layer
+  }
+  if {$type eq "ROUTING"} {
+    set below $layer
+  }
+}
+foreach layer $layers {
+  if {[$layer getType] ne "CUT"} continue
+  set lower [[$layer getLowerLayer] getName]
+  set upper [[$layer getUpperLayer] getName]
+  if {$lower in $free_layers && $upper in $free_layers} {
+    lappend free_layers [$layer getName]
+  }
+}
+puts "handoff abstract: keep-out [lmap value $keepout {expr {$value / double($dbu)}}] um, free on [join $free_layers {, }]"
+
+# Check that no cell and no supply shape of the block lies in the keep-out
+# Signal routing is held out of it by the routing obstructions.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+    fail "cell [$inst getName] lies in the keep-out"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      if {![overlaps $box $keepout]} continue
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set bottom [$via getBottomLayer]
+        set names [list [$bottom getName] [[$bottom getUpperLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set names [list [[$wire getTechLayer] getName]]
+      }
+      foreach name $names {
+        if {$name in $free_layers} {
+          fail "[$net getName] has a $name shape in the keep-out"
         }
       }
-      set position [expr {$edge in {west east} ? $y : $x}]
-      lappend rows [list $edge $position [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] $x $y]
     }
   }
 }
-set out [open $views/dbs_pins.csv w]
-puts $out "edge,position_um,pin,direction,layer,x_um,y_um"
-foreach row [lsort -real -index 1 [lsort -index 0 $rows]] {
-  lassign $row edge position name direction layer x y
-  puts $out [format "%s,%.3f,%s,%s,%s,%.3f,%.3f" $edge $position $name $direction $layer $x $y]
+
+# Collect the pins
+set pins {}
+set pin_shapes [dict create]
+foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  set bterm [$block findBTerm $name]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend shapes [list $layer $coordinates]
+      dict lappend pin_shapes $layer $coordinates
+    }
+  }
+  if {![llength $shapes]} {
+    fail "port [$bterm getName] has no pin shape"
+  }
+  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] [[$bterm getNet] getSigType] $shapes]
 }
-close $out
-puts "handoff: wrote [llength $rows] pin shapes to $views/dbs_pins.csv"
+
+# Obstruct every layer except the keep-out on its free layers
+# Each pin keeps a clearance of its layer's spacing, so that the chip's
+# router can reach it.
+set obstructions {}
+foreach layer $layers {
+  set name [$layer getName]
+  set boxes [list $die_box]
+  if {$name in $free_layers} {
+    set boxes [subtract $boxes $keepout]
+  }
+  if {[$layer getType] eq "ROUTING" && [dict exists $pin_shapes $name]} {
+    set spacing [$layer getSpacing]
+    foreach pin [dict get $pin_shapes $name] {
+      lassign $pin x1 y1 x2 y2
+      set boxes [subtract $boxes [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]]
+    }
+  }
+  lappend obstructions $name $boxes
+}
+
+# Describe the footprint without the keep-out
+# The chip may place its monitor there, so the overlap outline leaves it out.
+set footprint [subtract [list $die_box] $keepout]
+
+# Write the abstract
+proc um {value} {
+  format %.3f [expr {$value / double($::dbu)}]
+}
+proc rect {box} {
+  join [lmap value $box {um $value}] " "
+}
+set abstract $views/dbs.lef
+set handle [open $abstract w]
+puts $handle "# Generated by scripts/handoff_abstract.tcl from the final database of dbs (6_final.odb)."
+puts $handle "# Do not edit: run make views."
+puts $handle "VERSION 5.8 ;"
+puts $handle "BUSBITCHARS \"\[\]\" ;"
+puts $handle "DIVIDERCHAR \"/\" ;"
+puts $handle ""
+puts $handle "MACRO dbs"
+puts $handle "  CLASS BLOCK ;"
+puts $handle "  ORIGIN 0 0 ;"
+puts $handle "  FOREIGN dbs 0 0 ;"
+puts $handle "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
+foreach pin $pins {
+  lassign $pin name direction type net_type shapes
+  set use [dict get {SIGNAL SIGNAL POWER POWER GROUND GROUND CLOCK CLOCK} $type]
+  if {$net_type eq "CLOCK"} {
+    set use CLOCK
+  }
+  puts $handle "  PIN $name"
+  puts $handle "    DIRECTION $direction ;"
+  puts $handle "    USE $use ;"
+  puts $handle "    PORT"
+  foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 0}]] {
+    puts $handle "      LAYER $layer ;"
+    foreach box [lsort -command by_position [lmap shape [lsearch -all -inline -index 0 $shapes $layer] {lindex $shape 1}]] {
+      puts $handle "        RECT [rect $box] ;"
+    }
+  }
+  puts $handle "    END"
+  puts $handle "  END $name"
+}
+puts $handle "  OBS"
+puts $handle "    LAYER OVERLAP ;"
+foreach box $footprint {
+  puts $handle "      RECT [rect $box] ;"
+}
+foreach {name boxes} $obstructions {
+  puts $handle "    LAYER $name ;"
+  foreach box [lsort -command by_position $boxes] {
+    puts $handle "      RECT [rect $box] ;"
+  }
+}
+puts $handle "  END"
+puts $handle "END dbs"
+puts $handle ""
+puts $handle "END LIBRARY"
+close $handle
+set counts [lmap {name boxes} $obstructions {format "%s %d" $name [llength $boxes]}]
+puts "handoff abstract: [llength $pins] pins, obstruction rectangles [join $counts {, }]"
+puts "handoff abstract: wrote $abstract"

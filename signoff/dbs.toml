@@ -8,6 +8,22 @@ synth = "build/flow/results/ihp-sg13g2/dbs/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dbs/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dbs/base/6_final.gds"
 
+[[rebuilt]]
+committed = "views/dbs.lef"
+built = "build/handoff/dbs.lef"
+
+[[rebuilt]]
+committed = "views/dbs_slow.lib"
+built = "build/handoff/dbs_slow.lib"
+
+[[rebuilt]]
+committed = "views/dbs_fast.lib"
+built = "build/handoff/dbs_fast.lib"
+
+[[rebuilt]]
+committed = "views/dbs_pins.csv"
+built = "build/handoff/dbs_pins.csv"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
