@@ -2,92 +2,469 @@ Integration notes
 =================
 
 The DBS block is delivered as a hard macro for the chip's top level. This
-page lists what you need to place, connect, supply and time it. Ports and
-registers are in :doc:`interface`, the function in :doc:`specification`.
+page gives what you need to place, connect, supply, clock, reset, test and
+time it. Ports and registers are in :doc:`interface`, the function in
+:doc:`specification`.
+
+Unless a figure names another source, it comes from the routed database of
+commit fcbc2be, the one that the first whole sign-off run judged (run record
+*First whole sign-off run*). That block is not signed off, and the figures
+will be renewed from the final database.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into
-``build/handoff/``:
+``make handoff`` builds every view from the final database into
+``build/handoff/``. ``HANDOFF_RESULTS`` and ``HANDOFF_DIR`` on the make
+command line name another database folder and output folder. ``make views``
+copies the abstract, both timing models and the pin order into ``views/``,
+where they are kept under version control, and every whole sign-off run checks
+that the copies equal the views just built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner
+     - Leaves out
    * - Layout
      - ``dbs.gds``
-   * - Abstract
-     - ``dbs.lef``
-   * - Timing models
-     - ``dbs_slow.lib`` (1.08 V, 125 C) and ``dbs_fast.lib`` (1.32 V, -40 C),
-       each written in a session with one corner loaded
+     - all
+     - nothing (the SRAM macros are the kit's own cells)
    * - Netlist
      - ``dbs.v``
+     - all
+     - physical cells without a signal pin (fill)
+   * - Abstract
+     - ``dbs.lef``
+     - all
+     - antenna figures of the pins
+   * - Timing model
+     - ``dbs_slow.lib``
+     - 1.08 V, 125 C
+     - see below
+   * - Timing model
+     - ``dbs_fast.lib``
+     - 1.32 V, -40 C (SRAMs at -55 C, the kit's nearest view)
+     - see below
    * - Parasitics
-     - ``dbs.spef``
+     - ``dbs_slow.spef``, ``dbs_typ.spef``, ``dbs_fast.spef``
+     - max RC, nominal, min RC
+     - nothing
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``dbs_func.sdc``, ``dbs_shift.sdc``
+     - all
+     - nothing
    * - Pin order
-     - ``dbs_pins.csv``, each pin with its edge, position along the edge,
-       direction, layer and coordinates
+     - ``dbs_pins.csv``
+     - all
+     - the supply pins, which are straps over the whole block
+
+The netlist and the parasitics are written from the final database after the
+final renaming of cells that share a net's name. The parasitics are extracted
+with the flow's OpenRCX rules and the cut resistances of the technology LEF,
+exactly as sign-off extracts them. The slow and fast files scale the nominal
+capacitance by 1.12 and 0.88 through the SPEF capacitance unit, and leave the
+resistance unchanged. Note that the flow's own ``6_final.spef`` is written
+before the renaming and must not be used, because four clock buffer nets then
+lose their annotation.
+
+The constraint files are the block's constraints as OpenSTA reads them on
+the final database with the clock trees propagated, written out with every
+value resolved. They stand alone. Each port budget counts from the clock
+arrival at one named register (``-reference_pin``), the register nearest the
+mean port-register arrival at the slow, typical and fast corners together.
+
+The timing models are written by OpenSTA's ``write_timing_model``, one
+session per corner with only that corner's Liberty loaded, from the
+functional constraints with the parasitics of that corner. The driving cell is
+taken off both clock ports, so the arcs start at the clock pin. Each model
+holds a setup and a hold constraint or a clock-to-output table for every
+signal port with a timed path. For each clock pin it holds the minimum and
+maximum insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The models leave out the following, and your timing
+must allow for it:
+
+* Paths between registers inside the block. The block's own sign-off covers
+  them.
+* The 5% derate. ``write_timing_model`` ignores ``set_timing_derate``, so the
+  arcs are nominal. Derate the clock-to-output arcs as you derate any cell.
+  The setup and hold constraints at the inputs cannot be derated this way.
+  They are optimistic by up to 0.42 ns at slow and 0.16 ns at fast (see
+  `Read-back of the views`_).
+* The dependence of the input constraints on the input and clock slew. They
+  are single values, taken with the ``sg13g2_buf_4`` driver of the block's
+  constraints at each data input and an ideal edge at each clock pin.
+* Separate early and late clock-to-output delays. One table serves both setup
+  and hold.
+* The shift mode. Time scan shift on the netlist with ``dbs_shift.sdc``.
 
 Placement
 ---------
 
 The block is a rectangle of 2,353.44 x 1,568.70 um. Place it in R0 with the
 input stream edge to the west, towards range compression, and the map stream
-edge to the east, towards the frame memory interface. The 250 x 250 um
-keep-out at the block's north-east corner is reserved for the chip's process
-and temperature monitor. The block draws nothing below Metal4 inside it, and
-the chip may use it as it needs.
+edge to the east, towards the frame memory interface. The block uses Metal1
+to Metal5 for signals and TopMetal1 for its supply straps. The abstract
+obstructs Metal1 to TopMetal1 and the cuts between them over the whole block,
+apart from a clearance of the layer's spacing around each pin. TopMetal2 is
+free for you over the whole block, and the abstract draws nothing on it.
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
-straps. TopMetal2 is free for the chip over the whole block.
+The abstract has no antenna figures, so your antenna check cannot see the
+gates behind the block's inputs or the drivers behind its outputs. Place an
+``sg13g2_antennanp`` diode beside each input pin of the block
+before you route, or check the antennas on the merged GDS.
+
+The 250 x 250 um keep-out at the north-east corner (x from 2,103.44 to
+2,353.44 um, y from 1,318.70 to 1,568.70 um) is reserved for the chip's
+process and temperature monitor. The block places no cell there and draws
+nothing on Metal1, Via1, Metal2, Via2 or Metal3 inside it. The abstract leaves
+these layers free in the keep-out, and its overlap outline (``OBS LAYER
+OVERLAP``) excludes the corner, so you may place the monitor there and route
+it on Metal1 to Metal3. The block's Metal4 and Metal5 signal wires and its
+TopMetal1 straps may cross the keep-out, so Via3 and the layers above stay
+obstructed there.
+
+Pin order
+---------
+
+Every signal pin is a 0.2 um wide rectangle at the block's edge, 0.72 um
+deep. ``dbs_pins.csv`` lists the 450 signal pins around the block: the west
+edge from south to north, then the south edge from west to east, then the
+east edge from south to north. No pin lies on the north edge. Each row gives
+the side, the position along the edge, the port, its direction, the layer,
+the clock and the pin centre. The clock is the clock of the registers behind
+the port in the functional mode. A port with no timed path there (an unread
+input, a constant output, ``test_mode`` and ``scan_en``) takes the clock of
+its budget. Bits of one bus are not in bit order, because the pins
+were placed by wire length inside the interface's range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Range along the edge (um)
+     - Ports
+   * - West
+     - Metal3
+     - 0.84
+     - 769.86 to 799.26
+     - input stream (36)
+   * - South
+     - Metal2
+     - 0.96
+     - 815.52 to 1,056.48
+     - memory test (210), scan (32)
+   * - South
+     - Metal2
+     - 0.96
+     - 1,163.04 to 1,176.48
+     - resets, ``test_mode``, ``scan_en``, ``core_clk`` (1,172.64) and
+       ``ctrl_clk`` (1,176.48)
+   * - South
+     - Metal2
+     - 0.96
+     - 1,187.04 to 1,281.12
+     - AXI4-Lite and ``irq`` (99)
+   * - East
+     - Metal3
+     - 0.84
+     - 700.98 to 756.42
+     - map stream (67)
 
 Clocks
 ------
 
 ``ctrl_clk`` must be ``core_clk`` divided by two in the chip's clock
 generator, with rising edges aligned at the divider. Every path between the
-two domains is timed as a synchronous path. The skew between the two clock
-pins of the block must stay within 0.3 ns at every corner, and the block's
-constraints add that 0.3 ns to the uncertainty of every path between the two
-clocks. The chip's timing models of the block hold the port arcs only, so a
-larger pin skew is not seen at the top and must be prevented there.
+two domains is timed as a synchronous path. The two clock pins of the block
+must be reached within 0.3 ns of each other at every corner. The functional
+constraints allow for that skew by raising the uncertainty of every path
+between the two clocks by 0.3 ns, to 0.56 ns for setup and 0.35 ns for hold.
+The timing models hold only the port arcs, so a larger pin skew is not seen
+at the top and must be prevented there.
 
-Resets
-------
+Port budgets count from the mean clock arrival at the block's port registers.
+Balance your tree so that your registers that exchange data with the block
+are clocked that much later than the block's clock pin. The mean below counts
+from the clock edge at the pin, with the ``sg13g2_buf_4`` driver of the
+constraints ahead of it. The spread is the largest distance of a port
+register from the mean. The figures come from the ``clocks`` check of the
+first whole sign-off run.
 
-Both resets are active low and may be asserted and released at any time. Hold
-each reset low for at least three cycles of its clock with the clock running.
-Reset the AXI4-Lite master together with ``ctrl_rst_n``. A ``core_rst_n``
-during a map drain leaves the open packet without ``m_axis_tlast``, so the
-frame memory interface should be reset with it or discard an unfinished tile.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at port registers (ns)
+     - Spread (ns)
+     - Port registers
+   * - ``core_clk``
+     - slow
+     - 2.077
+     - 0.838
+     - 408, 85 beyond the 0.5 ns limit
+   * - ``core_clk``
+     - fast
+     - 0.910
+     - 0.426
+     - 408
+   * - ``ctrl_clk``
+     - slow
+     - 2.414
+     - 0.016
+     - 63
+   * - ``ctrl_clk``
+     - fast
+     - 1.015
+     - 0.010
+     - 63
+
+The timing models of the same database give the insertion delay of the
+rising edge from an ideal edge at the clock pin over all sinks, the SRAM clock
+pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``min_clock_tree_path`` (ns)
+     - ``max_clock_tree_path`` (ns)
+   * - ``core_clk``
+     - slow
+     - 0.816
+     - 2.845
+   * - ``core_clk``
+     - fast
+     - 0.360
+     - 1.389
+   * - ``ctrl_clk``
+     - slow
+     - 2.254
+     - 2.395
+   * - ``ctrl_clk``
+     - fast
+     - 0.952
+     - 1.014
+
+The minimum of ``core_clk`` is the SRAM clock branch, which clocks the macros
+about 1 ns before the registers by design.
 
 Supply
 ------
 
-VDD and VSS are vertical TopMetal1 straps, 2.2 um wide in pairs at a 75.6 um
-pitch over the whole core. Connect them from TopMetal2. The block's static
-drop of at most 3% per rail is computed with the supply fed only where the
-chip's TopMetal2 straps cross the block's straps. The assumed chip grid is
-horizontal TopMetal2 pairs at a 151.2 um pitch, every second TopMetal1 pitch,
-centred on the core, with VDD and VSS 12.2 um apart as in a TopMetal1 pair.
-``scripts/power_sources.tcl`` writes these crossings into
-``signoff/dbs.power.toml``.
-A sparser chip grid raises the block's drop. The chip's own drop down to those
-crossings adds to the block's and is part of the chip's budget.
+VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, 31 of each net in
+pairs at a 75.6 um pitch over the whole core. Connect them from TopMetal2.
+The block's static drop was computed with the supply fed only where your
+TopMetal2 straps are assumed to cross the block's straps. The assumed chip
+grid is 11 horizontal TopMetal2 pairs at a 151.2 um pitch, twice the
+TopMetal1 pitch, centred on the core. VDD lies at y = 34.45 + 151.2 k um (k
+from 0 to 10) and VSS 12.2 um below each VDD strap, as in a TopMetal1 pair.
+That gives 341 feed points on each rail. ``scripts/power_sources.tcl`` writes
+them from the placed database into ``signoff/dbs.power.toml``.
 
-Test
-----
+On these feed points the first whole sign-off run measured a static drop of
+0.20% on VDD and 0.17% on VSS at the typical corner, against the
+specification's limit of 3% per rail. A sparser chip grid raises the block's
+drop. Your own drop down to the crossings adds to the block's, so the 3% is
+shared between the two levels.
 
-In scan test, hold ``test_mode`` high. Both reset synchronizers are then
+Resets
+------
+
+Both resets are active low. Each enters a two-stage synchronizer on its own
+clock, so it may be asserted and released at any time. A reset takes effect two
+clock edges after the port goes low and ends three clock edges after it goes
+high. Hold each reset low for at least three cycles of its clock with the
+clock running.
+
+At power-up, assert both resets with both clocks running and release them in
+either order. Then program the configuration registers and set
+``CTRL.ENABLE``. After either reset, event detection stays off until both
+domains are out of reset, so no interrupt is raised for an event that did not
+happen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n`` alone
+     - The dwell sets empty and a partial subpatch is lost. A tile under
+       drain is abandoned without ``m_axis_tlast``, so reset the frame memory
+       interface with it or discard an unfinished tile. The map macros are
+       cleared in 512 cycles after release. The core counters restart at zero.
+       The registers, ``IRQ_STATUS`` and ``irq`` keep their values, and
+       AXI4-Lite accesses go on.
+   * - ``ctrl_rst_n`` alone
+     - The registers return to their reset values, ``irq`` falls, and an
+       AXI4-Lite transfer in progress is lost without a response, so reset the
+       AXI4-Lite master with it. ``ENABLE`` is then clear, and the input stops
+       at the next subpatch boundary. The core finishes its current subpatch.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready``, ``m_axis_tvalid`` and ``bist_ack`` are low while the core
+is in reset, and the AXI4-Lite ready and valid outputs are low while the
+control domain is in reset.
+
+Memory test
+-----------
+
+The SRAM BIST port tests one macro at a time, on ``core_clk``. Run it with the
+input stream idle, or accept that the block waits for the macro's owner to
+release it.
+
+#. Raise ``bist_req`` with ``bist_sel`` naming the macro (0 to 3 the dwell
+   macros, 4 to 7 the map macros) and, for a map macro, ``bist_port``.
+   ``bist_sel`` is taken with the request, and a later change has no effect.
+#. The owner grants the macro once it is free: a dwell set when it is empty
+   and not being filled, a map tile when it is neither draining nor clearing
+   and holds no deposit yet.
+#. The macro's BIST_EN rises two quiet cycles after the grant, and
+   ``bist_ack`` two cycles after that.
+#. While ``bist_ack`` is high, the access on ``bist_men``, ``bist_wen``,
+   ``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm`` reaches the macro
+   one cycle after the edge that samples it. Read data appear on
+   ``bist_dout`` four rising edges after the edge that sampled ``bist_ren``,
+   for every macro, and stay there until the next read's data appear. A map
+   macro returns zero in bits [63:32]. A read taken in the last cycle with
+   ``bist_ack`` high still completes, at its fourth edge after ``bist_ack``
+   has fallen. From the rise of ``bist_ack`` until the first read data
+   appear, ``bist_dout`` is not defined.
+#. Lower ``bist_req``. ``bist_ack`` falls, BIST_EN falls after two quiet
+   cycles, and the owner takes the macro back two cycles later. Its contents
+   count as lost, and a map tile is cleared (512 cycles) before its next
+   deposit.
+
+With a read latency of three rising edges, the read-back path from the dwell
+column to ``bist_dout`` missed setup by 1.569 ns at slow in the first whole
+sign-off run. The fourth edge is a register beside each macro column on that
+path.
+
+Scan test
+---------
+
+Hold ``test_mode`` high in scan test. Both reset synchronizers are then
 bypassed, so the reset ports control every register, and the clock gates are
-open. Shift with ``scan_en`` high at up to 20 MHz through the 16 chains from
-``scan_in[15:0]`` to ``scan_out[15:0]``. No chain mixes the two clocks.
+open. Shift with ``scan_en`` high through the 16 chains from ``scan_in[k]`` to
+``scan_out[k]``. No chain mixes the two clocks. In scan test the SRAM enables
+are held low.
 
-The SRAM BIST port tests one macro at a time through the request and
-acknowledge protocol of the specification. Run it with the input stream idle,
-or accept that the block waits for the macro's owner to release it.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0 to 13
+     - ``core_clk``
+     - 336
+   * - 14
+     - ``core_clk``
+     - 337
+   * - 15
+     - ``ctrl_clk``
+     - 295
+
+The chains hold all 5,336 flip-flops. The lengths come from the scan shift
+simulation (``make check-scan``) on the routed database of commit fcbc2be.
+Shift at up to 20 MHz, as ``dbs_shift.sdc`` gives: both clocks at 50 ns with
+rising edges aligned, ``test_mode`` and ``scan_en`` at 1, and 20 ns input and
+output budgets on every port against its clock (the scan ports against
+both). Uncertainty and derate are those of the functional mode. Its worst hold slack in the
+first whole sign-off run was 0.012 ns at fast, so keep the skew between your
+scan launch and the block's clock pins small.
+
+Read-back of the views
+----------------------
+
+``make handoff-readback`` reads the views back as the chip would. A wrapper
+netlist instantiates ``dbs`` once, with every signal pin on a port of its
+name, and links it against the abstract and the timing model of one corner.
+The wrapper is timed in OpenROAD with the functional constraints of the block,
+the blend-loop path group left out because it names registers inside the
+block. The clocks are propagated through the ``sg13g2_buf_4`` drivers of the
+constraints, and each port budget is moved by the clock arrival of the
+register that the block's budgets count from, so that the outside registers
+are clocked as late as that register. The block itself is timed flat on the
+final database with the parasitics of the same corner. For each port the
+worst setup and hold slack of the paths through it are compared.
+
+The comparison holds every port to within 0.5 ns at slow and 0.2 ns at fast.
+These bounds allow for the derate that the models leave out, which grows with
+the clock insertion delay and with the port path behind each input. ``make
+handoff-readback-fails`` shows the comparison failing on a slow model whose
+setup constraint at ``s_axis_tdata[0]`` was lengthened by 1 ns.
+
+The differences below are the views' slack less the block's own, from the
+routed database of commit fcbc2be (``make handoff-readback``). A positive
+difference means that the views are optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Ports
+     - Smallest difference (ns)
+     - Largest difference (ns)
+   * - slow
+     - setup at inputs
+     - 237
+     - -0.082 (``bist_bm[45]``)
+     - +0.224 (``scan_in[1]``)
+   * - slow
+     - hold at inputs
+     - 237
+     - +0.166 (``s_axil_awaddr[6]``)
+     - +0.416 (``scan_in[1]``)
+   * - slow
+     - setup at outputs
+     - 179
+     - -0.024 (``s_axil_rdata[18]``)
+     - +0.084 (``scan_out[14]``)
+   * - slow
+     - hold at outputs
+     - 179
+     - -0.076 (``scan_out[14]``)
+     - +0.021 (``scan_out[15]``)
+   * - fast
+     - setup at inputs
+     - 237
+     - -0.003 (``bist_bm[45]``)
+     - +0.119 (``scan_in[1]``)
+   * - fast
+     - hold at inputs
+     - 237
+     - +0.060 (``bist_wen``)
+     - +0.156 (``scan_in[1]``)
+   * - fast
+     - setup at outputs
+     - 179
+     - -0.015 (``scan_out[15]``)
+     - +0.013 (``scan_out[0]``)
+   * - fast
+     - hold at outputs
+     - 179
+     - -0.012 (``scan_out[0]``)
+     - +0.013 (``scan_out[15]``)
+
+The outputs agree within 0.08 ns, because their clock-to-output arcs are
+derated in the wrapper as in the block. The inputs are optimistic, most of
+all for hold, because their constraints carry no derate. The largest
+differences are at the scan and BIST data inputs, whose paths carry long hold
+delay chains. Keep a hold slack of at least 0.42 ns at slow and 0.16 ns at
+fast at the block's inputs when you time with the models, or time those
+inputs flat with the netlist and the parasitics. The 34 ports without a timed
+path (both clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11
+constant outputs) have none in the views either.
+
+Note that the block's own setup slack at ``scan_in[1]`` is -0.283 ns at slow,
+from the ``ctrl_clk`` budget of that port into a ``core_clk`` scan
+flip-flop, and the views show -0.059 ns there. The same path fails in the
+first whole sign-off run.
