@@ -764,10 +764,30 @@ the clock pin, one buffer beside each macro column and one in each channel, so
 that the macros are clocked earlier than the registers by a designed advance.
 The advance is sized from the Liberty hold ranges of the macro inputs (data and
 mask hold up to 1.22 ns, address hold up to 1.38 ns at the slow corner), which
-puts it near 0.7 to 1.0 ns at slow. It gives the read path more time and
+puts it near 0.7 to 1.0 ns at slow on the routed block. The tree stage sets
+it on placement estimates, where it read 0.18 ns less than on the routed
+block in the first routed pass, so that stage aims at 0.62 to 0.80 ns. It gives the read path more time and
 removes most hold delay at the macro inputs. The data and address paths into
 the macros keep several nanoseconds. The closest macro inputs are the enables,
 which carry the stall across the die from the map side.
+
+The registers in the two edge strips, between the west edge and the dwell
+column and between the map column and the east edge, do not hang on the
+register tree either: the tree builder reaches them only around the macro
+columns, and in the first routed pass the input registers were clocked up to
+0.84 ns after the register mean at slow. Each strip has a branch of its own:
+a head buffer at the clock pin, repeaters up the middle region to the mouth
+of the column gap nearest to the strip's registers, one wire through the gap,
+and two levels of buffers in the strip with at most eight loads each. Delay
+buffers at the head bring the strip's mean arrival to within 0.05 ns of the
+register mean at slow.
+
+Port budgets count from the mean clock arrival, so every register on a port
+path is held near the mean: one still more than 0.25 ns after it at slow
+moves its clock pin up its branch to the first tree net within 0.05 ns of the
+mean. A register that the tree builder leaves on a branch net, with a clock
+pin slew over 0.10 ns at slow on placement estimates, gets a leaf buffer of
+its own.
 
 The ``ctrl_clk`` tree is balanced to the ``core_clk`` registers that exchange
 data with the control domain, by buffers at its root.

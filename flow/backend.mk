@@ -14,5 +14,10 @@ export PRE_CTS_TCL = $(DBS_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DBS_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Timing repair keeps the buffers of design repair. Its buffer removal took
+# out wire-length buffers of placement, and 602 wires over 400 um stood again
+# before global routing.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Routing and finishing
 include $(DBS_ROOT)/flow/route.mk

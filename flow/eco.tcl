@@ -1,19 +1,20 @@
 # ECO on the routed block
 
 # The routed and filled database is timed on extracted parasitics at slow
-# and fast, with the constraints of both modes, and the last misses are
-# repaired there: design limits (slew, capacitance, fanout), setup, hold in
-# func, then hold in shift. Only new and resized cells move, only the nets
-# whose pins changed are routed again, and the gaps are filled again. The
-# result is 5_4_eco.odb, which the final stage finishes.
+# and fast with the func constraints, and the last misses are
+# repaired there: design limits (slew, capacitance, fanout), setup and hold
+# in func. Shift hold was repaired after the tree (cts_shift.tcl). Only
+# new and resized cells move, only the nets whose pins changed are routed
+# again, and the gaps are filled again. The result is 5_4_eco.odb, which
+# the final stage finishes.
 set ::dbs_root [file normalize [file join [file dirname [info script]] ..]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The constraints are read once, after the parasitics: the port budgets
+# refer to clock pins, and a second reading over them stopped the timer.
+set empty [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
+close $empty
+load_design 5_3_fillcell.odb 5_4_eco_none.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(DBS_SDC)
-set_propagated_clock [all_clocks]
 
 # Extracted parasitics, as the finished block will have them
 proc ::eco_extract {name} {
@@ -27,9 +28,17 @@ proc ::eco_extract {name} {
 source $::dbs_root/scripts/timing_summary.tcl
 proc ::eco_report {label} {
   ::timing_summary eco_$label $::env(REPORTS_DIR)/5_4_eco_$label.txt
-  utl::info FLW 951 "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+  set file $::env(REPORTS_DIR)/5_4_eco_${label}_limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set handle [open $file]
+  set violations [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  utl::info FLW 951 "eco $label: $violations slew, capacitance and fanout violations"
 }
 ::eco_extract 5_4_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(DBS_SDC)
+set_propagated_clock [all_clocks]
 ::eco_report before
 
 # Record every net's pins and every cell's place, master and status
@@ -40,7 +49,7 @@ proc ::eco_signatures {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
     }
     foreach bterm [$net getBTerms] {
       lappend terms [$bterm getName]
@@ -59,20 +68,13 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_design -max_wire_length $::env(DBS_MAX_WIRE_UM) -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin 0.04 -verbose
-
-# Shift mode hold, with the shift constraints read over func
-read_sdc $::env(DBS_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.04 -verbose
-read_sdc $::env(DBS_SDC)
-set_propagated_clock [all_clocks]
 
 # Keep hold buffers out of the blend loop, as the tree stage does
 set added {}
@@ -105,17 +107,51 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route again only the nets whose pins changed or moved
+# Return whether a net's wire has a segment that is not orthogonal
+# The database shifts a wire's end to the new pin when a cell is resized;
+# the detailed router stops on such a segment (DRT-1010).
+proc ::eco_diagonal {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      set last $point
+    }
+  }
+}
+
+# Route again only the nets whose pins changed, moved or were resized, and
+# any net whose wire is no longer orthogonal
 set after_nets [::eco_signatures]
 set changed 0
+set diagonal 0
 dict for {name terms} $after_nets {
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $terms} continue
   set net [$block findNet $name]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $terms} {
+    if {![::eco_diagonal $net]} continue
+    incr diagonal
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr changed
 }
+utl::info FLW 954 "eco: $diagonal unchanged nets with a wire that is not orthogonal"
 set new_cells 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -128,6 +164,25 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "eco: $new_cells new cells, $resized resized, $changed nets to route again"
 global_route -end_incremental
+
+# Wires that the incremental global route left with a segment that is not
+# orthogonal are taken out and routed again
+for {set round 0} {$round < 3} {incr round} {
+  set diagonal {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [::eco_diagonal $net]} {
+      lappend diagonal $net
+    }
+  }
+  utl::info FLW 955 "eco: [llength $diagonal] nets with a wire that is not orthogonal after global route"
+  if {![llength $diagonal]} break
+  global_route -start_incremental
+  foreach net $diagonal {
+    utl::info FLW 956 "eco: wire of [$net getName] taken out"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
