@@ -7,7 +7,8 @@
 # port register more than 0.25 ns after the mean at slow moves its clock pin
 # up its branch, one tree buffer at a time, to the first net whose arrival
 # is within 0.05 ns of the mean, which leaves room for a leaf buffer of its
-# own (clock_leaves.tcl). Timing repair runs after this.
+# own (clock_leaves.tcl), or else to the first within 0.15 ns, eight tree
+# buffers up at most. Timing repair runs after this.
 set block [ord::get_db_block]
 set ::port_clock_late 0.25
 set ::port_clock_target 0.05
@@ -45,7 +46,8 @@ foreach name [dict keys $port_registers] {
   set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
   set net [$iterm getNet]
   set target ""
-  for {set level 0} {$level < 4} {incr level} {
+  set fallback ""
+  for {set level 0} {$level < 8} {incr level} {
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -61,6 +63,12 @@ foreach name [dict keys $port_registers] {
       set target $net
       break
     }
+    if {$fallback eq "" && $upstream - $mean <= $::port_clock_late - 0.10} {
+      set fallback [list $net $upstream]
+    }
+  }
+  if {$target eq "" && $fallback ne ""} {
+    lassign $fallback target upstream
   }
   if {$target eq ""} {
     utl::info FLW 970 [format "port clock: %s %.3f ns after the mean, no earlier net found" $name [expr {$arrival - $mean}]]
