@@ -1,0 +1,143 @@
+Closure of the first sign-off misses
+====================================
+
+The first whole sign-off run (``first_signoff.rst``) failed on slack, clocks,
+electrical and record. This record follows each class from the tool's own
+lines to the cause, the fix and the figures before and after. All runs here
+use 8 threads for the flow stages and start from the RTL with the BIST
+read-back register (commit f9dd704), synthesized and placed once at commit
+fcd80fc; each later run restarts at the clock tree stage.
+
+BIST read-back (slack, setup at slow)
+-------------------------------------
+
+The path that failed, from the first whole run's ``timing/func/slow`` report:
+
+.. code-block:: text
+
+   Startpoint: u_bist.target[1]$_DFFE_PN0P_
+   Endpoint: u_bist.bist_dout[13]$_DFFE_PN0P_
+     6  116.5148    0.7372    0.6968    3.2737 ^ place14240/X (sg13g2_buf_1)
+     6  192.4065    1.0427    1.2582    4.5319 v _128642_/Y (sg13g2_nor2_1)
+     1  357.3293    4.5657    3.5396    8.7741 ^ _142738_/Y (sg13g2_a22oi_1)
+     1  218.9200    1.3816    1.1122   11.1762 ^ place11396/X (sg13g2_buf_1)
+                                      -1.5686   slack (VIOLATED)
+
+The select decodes in ``dbs_bist`` at the south pins, gates the capture
+flip-flops in both dwell channels and returns to the south pins in one cycle,
+and three of its nets were long and unbuffered (slews of 1.0 to 4.6 ns). Two
+causes, two fixes: the read-back now takes a register beside the dwell column
+(and one for the map word in ``dbs_bist``), so each half of the path crosses
+the die once, and design repair caps wire length (next section). The read
+latency is four edges; the specification, the interface and the ``bist`` run
+follow, and design review R3-1 and R3-2 record the review of the change.
+
+Electrical (slew, capacitance, port buffers)
+--------------------------------------------
+
+The first whole run found 321 slew and 92 capacitance pins over their limits
+at slow. The worst nets ran 500 um and more from one small gate
+(``_128044_``, a ``nor2_1``, over 557 um; ``dwell_bist_bm[30]`` from one
+flip-flop to four macros, 478 fF). Repair at global route had found only 128
+slew and 18 capacitance violations on its own parasitics, and timing repair
+later removed buffers. Fixes:
+
+- ``repair_place.tcl`` and ``grt_pre.tcl`` run ``repair_design`` with a
+  400 um wire cap and 20% slew and capacitance margins. At placement it found
+  1,156 long wires and inserted 1,518 buffers; before global route, 603 long
+  wires (left by buffer removal during placement repair) took 607 buffers.
+- ``SKIP_BUFFER_REMOVAL = 1`` for timing repair from the tree on.
+- ``scan_stitch.tcl`` gives a chain end a port buffer where the port was
+  tied low in the RTL and had none (seven ``scan_out`` ports).
+
+Clocks
+------
+
+The tree builder reached the registers in the strips outside the macro
+columns only around the columns. ``strip_clock.tcl`` takes them off the tree
+and gives each strip a branch through its column's gap, balanced at slow by
+delay buffers at the head. ``port_clock.tcl`` moves a port register more than
+0.25 ns after the mean up its branch. ``clock_leaves.tcl`` gives a register
+left on a branch net its own leaf buffer. Each tree below was judged with the
+project's clock report (``scripts/clock_report.tcl``) on ``4_cts.odb``, on
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Commit
+     - Change
+     - core_clk at slow: earliest, mean, latest (ns)
+     - Port registers over 0.3 ns at slow / fast, worst
+     - Outcome
+   * - first whole run, routed
+     - 43c81cc
+     - none
+     - 1.771, 2.032, 3.018
+     - 85 / 66, 0.812 ns (``u_ingest.skid_data_q[8]``)
+     - sign-off 0.838 ns against 0.5
+   * - 1
+     - fcd80fc
+     - west strip branch
+     - 1.955, 2.216, 2.881
+     - 17 / 10, 0.639 ns (``u_map_tiles.skid_count_q[0]``, east strip)
+     - stopped at global route
+   * - 2
+     - efbe7ee
+     - both strips
+     - 1.852, 2.159, 2.881
+     - 2 / 1, 0.571 ns (``u_dwell.u_dwell_a0.dout_q[33]``, a chain end)
+     - stopped at global route
+   * - 3
+     - 5feda3c
+     - port registers up their branch
+     - not read
+     - ``dout_q[40]`` 0.557 ns, no net found within four buffers
+     - stopped in repair
+   * - 4
+     - 1187290
+     - up to eight buffers, fallback within 0.15 ns
+     - 1.852, 2.159, 2.881
+     - 0 / 0, 0.280 ns at slow (``u_bist.map_bist_b_men[1]``), 0.161 ns at fast
+     - routed
+
+Tree 4, from ``4_cts_clock.txt``:
+
+.. code-block:: text
+
+   cts: slow setup WNS 0.209 TNS 0.000, hold WNS 0.146 TNS 0.000, blend_loop setup 0.958 hold 0.386 ns
+   cts: fast setup WNS 2.608 TNS 0.000, hold WNS 0.057 TNS 0.000, blend_loop setup 5.310 hold 0.119 ns
+   cts: slow core_clk latency 1.852 mean 2.159 to 2.881 ns over 5138 registers, skew 1.029 ns
+   cts: fast core_clk latency 0.922 mean 1.061 to 1.458 ns over 5138 registers, skew 0.537 ns
+   cts: slow ctrl_clk latency 2.194 mean 2.204 to 2.219 ns over 295 registers, skew 0.025 ns
+   cts: fast ctrl_clk latency 0.940 mean 0.949 to 0.965 ns over 295 registers, skew 0.025 ns
+   cts: slow SRAM clock pins 1.413 to 1.443 ns, advance 0.716 ns (latest pin) to 0.747 ns (earliest)
+   cts: slow macro read path setup 1.395, write path setup 1.618, macro input hold 0.246 ns
+   cts: fast macro read path setup 5.792, write path setup 5.576, macro input hold 0.062 ns
+
+The strips' branches, from the tree stage's log:
+
+.. code-block:: text
+
+   [INFO FLW-0965] east clock: strip 2.144 ns, registers 2.154 ns, offset -0.010 ns at slow
+   [INFO FLW-0965] east clock: strip 1.034 ns, registers 1.059 ns, offset -0.025 ns at fast
+   [INFO FLW-0965] west clock: strip 2.138 ns, registers 2.154 ns, offset -0.015 ns at slow
+
+The register-to-register spread stays near 1.0 ns at slow. The latest
+registers sit behind chains of clock repeaters in the dwell channels; the
+paths between them are timed with the propagated tree, and setup holds
++0.209 ns at slow after the tree.
+
+The SRAM clock advance was 1.055 to 1.068 ns on the first routed block
+against the specification's 0.7 to 1.0 ns. The tree stage measured 0.88 ns
+for it, so it now aims at 0.62 to 0.80 ns on placement estimates (0.716 to
+0.747 ns on tree 4).
+
+Hold at ``scan_out`` in func
+----------------------------
+
+The chain ends drove ``scan_out`` directly, and hold was repaired with a
+0.03 ns margin. With the port buffers in place the tree stage repairs hold at
+both corners in func with a 0.06 ns margin (``HOLD_SLACK_MARGIN``), and the
+ECO stage repairs what is left on extracted parasitics.
