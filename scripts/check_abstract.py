@@ -1,9 +1,13 @@
 # Abstract check against the floorplan and the layout
 
+import os
 import re
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verdicts import Tally  # noqa: E402
 
 # Frozen outline and the keep-out at its north-east corner, in um
 OUTLINE = (2353.44, 1568.70)
@@ -18,25 +22,9 @@ GDS_FREE = {"Activ": 1, "GatPoly": 5, "Cont": 6, "Metal1": 8, "Via1": 19, "Metal
 MACRO_PREFIX = "RM_IHPSG13_"
 UNIT = 1000
 
-failures = 0
-passes = 0
-
-
-def item(ok, text):
-    global failures, passes
-    if ok:
-        passes += 1
-        print(f"PASS  {text}", flush=True)
-    else:
-        failures += 1
-        print(f"FAIL  {text}", flush=True)
-    return ok
-
-
-def finish():
-    print(f"check abstract: {passes} passed, {failures} failed")
-    print("check abstract: PASS" if failures == 0 and passes else "check abstract: FAIL")
-    sys.exit(0 if failures == 0 and passes else 1)
+TALLY = Tally("check abstract")
+item = TALLY.verdict
+finish = TALLY.finish
 
 
 def box(values):

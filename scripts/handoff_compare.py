@@ -12,19 +12,11 @@ from pathlib import Path
 # routed block of commit fcbc2be.
 TOLERANCE_NS = {"slow": 0.5, "fast": 0.2}
 
-failures = 0
-passes = 0
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from verdicts import Tally  # noqa: E402
 
-
-def verdict(ok, text):
-    global failures, passes
-    if ok:
-        passes += 1
-        print(f"PASS  {text}", flush=True)
-    else:
-        failures += 1
-        print(f"FAIL  {text}", flush=True)
-    return ok
+TALLY = Tally("handoff compare")
+verdict = TALLY.verdict
 
 
 def read_table(path):
@@ -89,9 +81,7 @@ def main():
     for corner in args.corners:
         print(f"handoff compare: {corner} corner from {args.readback}", flush=True)
         compare(args.readback, corner, TOLERANCE_NS[corner])
-    print(f"handoff compare: {passes} passed, {failures} failed")
-    print("handoff compare: PASS" if failures == 0 and passes else "handoff compare: FAIL")
-    sys.exit(0 if failures == 0 and passes else 1)
+    TALLY.finish()
 
 
 if __name__ == "__main__":

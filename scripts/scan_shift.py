@@ -40,25 +40,12 @@ module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
 endmodule
 """
 
-failures = 0
-passes = 0
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from verdicts import Tally  # noqa: E402
 
-
-def verdict(ok, text):
-    global failures, passes
-    if ok:
-        passes += 1
-        print(f"PASS  {text}", flush=True)
-    else:
-        failures += 1
-        print(f"FAIL  {text}", flush=True)
-    return ok
-
-
-def finish():
-    print(f"scan shift: {passes} passed, {failures} failed")
-    print("scan shift: PASS" if failures == 0 else "scan shift: FAIL")
-    sys.exit(1 if failures else 0)
+TALLY = Tally("scan shift")
+verdict = TALLY.verdict
+finish = TALLY.finish
 
 
 def run(command, log):
@@ -224,7 +211,7 @@ def main():
     names = [row["flop"] for row in flops]
     verdict(len(names) == scan_total and len(set(names)) == len(names),
             f"chains hold {len(set(names))} of {scan_total} scan flip-flops, each once")
-    if failures or not lengths:
+    if TALLY.failures or not lengths:
         finish()
 
     # Build the cell models
