@@ -194,12 +194,48 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# The router stops on a wire that it reads as not orthogonal (DRT-1010); it
+# names the net in the log. Such nets lose their wires and are routed again.
+proc ::eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
+  set log $::env(LOG_DIR)/$stem.log
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set start [file size $log]
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    after 2000
+    set handle [open $log]
+    seek $handle $start
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    utl::info FLW 957 "eco: detailed route stopped ($message), [llength $names] nets read as not orthogonal"
+    if {![llength $names]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  error "eco: detailed route did not finish"
+}
+::eco_detailed_route $route_args
 
 # Rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  ::eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
