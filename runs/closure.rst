@@ -141,3 +141,47 @@ The chain ends drove ``scan_out`` directly, and hold was repaired with a
 0.03 ns margin. With the port buffers in place the tree stage repairs hold at
 both corners in func with a 0.06 ns margin (``HOLD_SLACK_MARGIN``), and the
 ECO stage repairs what is left on extracted parasitics.
+
+Global and detailed route of tree 4
+-----------------------------------
+
+Global route had no overflow. Before it, ``grt_pre.tcl`` found 603 wires over
+400 um and buffered them; repair on global-route parasitics then found 65
+slew and 24 capacitance violations (with the 20% margins) and inserted 81
+buffers. From ``5_1_grt_timing.txt``:
+
+.. code-block:: text
+
+   grt: slow setup WNS -0.152 TNS -0.234, hold WNS 0.143 TNS 0.000, blend_loop setup 0.356 hold 0.392 ns
+   grt: fast setup WNS 2.486 TNS 0.000, hold WNS 0.061 TNS 0.000, blend_loop setup 5.095 hold 0.127 ns
+   grt: slow core_clk latency 1.908 mean 2.236 to 3.287 ns over 5138 registers, skew 1.379 ns
+   grt: fast core_clk latency 0.914 mean 1.072 to 1.766 ns over 5138 registers, skew 0.853 ns
+   grt: slow macro read path setup 1.299, write path setup 1.674, macro input hold 0.310 ns
+   Total          2114837        442579           20.93%             0 /  0 /  0
+
+Setup reads worse on global-route parasitics than after the tree and after
+extraction, so detailed routing started at -0.152 ns. It converged to 0
+violations, with two rounds of antenna repair (9 and 1 violations), in
+49 minutes on 8 threads.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` extracts the routed database and times it with the func
+constraints at slow and fast:
+
+.. code-block:: text
+
+   eco_before: slow setup WNS -0.261 TNS -0.261, hold WNS 0.100 TNS 0.000, blend_loop setup 0.920 hold 0.397 ns
+   eco_before: fast setup WNS 2.256 TNS 0.000, hold WNS -0.066 TNS -0.637, blend_loop setup 5.315 hold 0.133 ns
+   [INFO FLW-0951] eco before: 22 slew, capacitance and fanout violations
+   [INFO FLW-0952] eco: 72 hold buffers, 0 in the blend loop
+   [INFO FLW-0953] eco: 516 new cells, 4 resized, 1010 nets to route again
+   [INFO FLW-0957] eco: detailed route stopped (DRT-1010), 35 nets read as not orthogonal
+
+The incremental detailed route stopped on wires at macro and port pins that
+the router, reading the database back in a new session, takes as not
+orthogonal; the same happened on a trial copy of the earlier routed
+database. The stage then takes out those nets' wires and routes again, which
+the router does from the guides for every net, as long as a first detailed
+route.

@@ -90,3 +90,43 @@ files beside this table.
      - 0 (router); kit DRC clean
      - 837,200
      - ``detailed_route.rst``, ``first_signoff.rst``
+   * - closure tree 1, west strip branch
+     - fcd80fc
+     - clock tree, repaired; stopped in global route
+     - +0.206
+     - 0
+     - -0.018 (blend loop)
+     - -
+     - -
+     - 871,210
+     - ``closure.rst``
+   * - closure tree 2, both strips
+     - efbe7ee
+     - clock tree, repaired; stopped in global route
+     - +0.209
+     - 0
+     - +0.057
+     - -
+     - -
+     - 862,070
+     - ``closure.rst``
+   * - closure tree 3, port registers
+     - 5feda3c
+     - stopped in the tree stage's repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - closure tree 4 and route
+     - 1187290
+     - clock tree, global route, detailed route
+     - +0.209 (tree), -0.152 (global route)
+     - 0 (tree), -0.234 (global route)
+     - +0.057 (tree), +0.061 (global route)
+     - 0
+     - 0 (router)
+     - 862,836 (tree), 883,782 (global route)
+     - ``closure.rst``
