@@ -68,12 +68,15 @@ eco: route
 	$(STAGE) eco --after route --inputs $(ROUTE_SETTINGS) flow/eco.tcl scripts/timing_summary.tcl constraints/func.sdc constraints/shift.sdc \
 	  --outputs $(RESULTS)/5_4_eco.odb -- \
 	  sh -c '$(BACKEND) do-5_3_fillcell && $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+	$(STAGE) eco-accept --after eco --inputs scripts/eco_accept.py \
+	  --outputs $(RESULTS)/5_5_eco_accepted.odb -- \
+	  sh -c 'python3 scripts/eco_accept.py $(RESULTS) $(REPORTS) >$(REPORTS)/5_5_eco_accept.txt && cat $(REPORTS)/5_5_eco_accept.txt'
 
 # Final database, netlist, parasitics and GDS from the ECO database
 final: eco
-	$(STAGE) final --after eco --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
+	$(STAGE) final --after eco-accept --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds -- \
-	  sh -c 'cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(BACKEND) do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
+	  sh -c 'cp $(RESULTS)/5_5_eco_accepted.odb $(RESULTS)/5_route.odb && $(BACKEND) do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
 	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
 	  --outputs $(REPORTS)/6_final_timing.txt -- \
 	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'
