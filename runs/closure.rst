@@ -182,6 +182,37 @@ constraints at slow and fast:
 The incremental detailed route stopped on wires at macro and port pins that
 the router, reading the database back in a new session, takes as not
 orthogonal; the same happened on a trial copy of the earlier routed
-database. The stage then takes out those nets' wires and routes again, which
-the router does from the guides for every net, as long as a first detailed
-route.
+database. The stage then took out those nets' wires and routed again, and
+the router routed every net again from the guides (20,735 violations at the
+first iteration, then three rounds of antenna repair, 131, 4 and 1
+violations). That route was worse than the first one:
+
+.. code-block:: text
+
+   eco_after: slow setup WNS 0.035 TNS 0.000, hold WNS -0.302 TNS -1.074, blend_loop setup 0.863 hold 0.383 ns
+   eco_after: fast setup WNS 2.119 TNS 0.000, hold WNS -0.862 TNS -19.592, blend_loop setup 5.296 hold 0.129 ns
+   eco_after: slow core_clk latency 1.762 mean 2.071 to 4.264 ns over 5138 registers, skew 2.502 ns
+   [INFO FLW-0951] eco after: 147 slew, capacitance and fanout violations
+
+The repair itself fixed the one setup miss at slow (-0.261 to +0.035 ns),
+but the new route of every net lengthened clock and signal wires: the latest
+core_clk register arrived 1.2 ns later, and slews of 4.5 ns stood on nets
+that the repair had just buffered. ``scripts/eco_accept.py`` now compares the
+two summaries and passes the ECO result on only if it is no worse; here it
+passed the routed database on (``5_5_eco_accept.txt``):
+
+.. code-block:: text
+
+   kept   slow setup WNS: -0.261 before, 0.035 after the ECO
+   worse  slow hold WNS: 0.100 before, -0.302 after the ECO
+   worse  fast setup WNS: 2.256 before, 2.119 after the ECO
+   worse  fast hold WNS: -0.066 before, -0.862 after the ECO
+   worse  slow core_clk skew: 1.316 before, 2.502 after the ECO
+   worse  limit violations: 22.000 before, 147.000 after the ECO
+   eco accept: the ECO result is worse in slow hold WNS, fast setup WNS, fast hold WNS, slow core_clk skew, limit violations; the routed database 5_3_fillcell.odb passes on
+
+So the final database of this run is the routed database without ECO edits,
+and the misses it had on extracted parasitics (one setup endpoint at slow,
+hold at fast, 22 limit violations) stand for sign-off to judge. A working ECO
+needs the incremental detailed route to accept a database read back from
+disk; that is open.
