@@ -6,10 +6,13 @@ page gives what you need to place, connect, supply, clock, reset, test and
 time it. Ports and registers are in :doc:`interface`, the function in
 :doc:`specification`.
 
-Unless a figure names another source, it comes from the routed database of
-commit fcbc2be, the one that the first whole sign-off run judged (run record
-*First whole sign-off run*). That block is not signed off, and the figures
-will be renewed from the final database.
+Unless a figure names another source, it comes from the final database of
+commit b7ac5fc. That is the routed database of the closure flow, because the
+ECO stage result was worse and was not taken (run record *Closure of the first
+sign-off misses*). The whole sign-off run of commit b7ac5fc
+(``build/signoff/dbs``) judged it and failed on slack (setup -0.666 ns at
+slow, hold -0.039 ns at fast) and on electrical limits, so the block is not
+signed off.
 
 Views
 -----
@@ -67,8 +70,10 @@ with the flow's OpenRCX rules and the cut resistances of the technology LEF,
 exactly as sign-off extracts them. The slow and fast files scale the nominal
 capacitance by 1.12 and 0.88 through the SPEF capacitance unit, and leave the
 resistance unchanged. Note that the flow's own ``6_final.spef`` is written
-before the renaming and must not be used, because four clock buffer nets then
-lose their annotation.
+before the renaming and must not be used, because a net whose cell is renamed
+then loses its annotation. Four clock buffer nets lost theirs on the routed
+database of commit fcbc2be. The final database of commit b7ac5fc needed no
+renaming.
 
 The constraint files are the block's constraints as OpenSTA reads them on
 the final database with the clock trees propagated, written out with every
@@ -91,8 +96,8 @@ must allow for it:
 * The 5% derate. ``write_timing_model`` ignores ``set_timing_derate``, so the
   arcs are nominal. Derate the clock-to-output arcs as you derate any cell.
   The setup and hold constraints at the inputs cannot be derated this way.
-  They are optimistic by up to 0.42 ns at slow and 0.16 ns at fast (see
-  `Read-back of the views`_).
+  They are optimistic by up to 0.27 ns at slow and 0.09 ns at fast on the
+  final database of commit b7ac5fc (see `Read-back of the views`_).
 * The dependence of the input constraints on the input and clock slew. They
   are single values, taken with the ``sg13g2_buf_4`` driver of the block's
   constraints at each data input and an ideal edge at each clock pin.
@@ -193,7 +198,7 @@ are clocked that much later than the block's clock pin. The mean below counts
 from the clock edge at the pin, with the ``sg13g2_buf_4`` driver of the
 constraints ahead of it. The spread is the largest distance of a port
 register from the mean. The figures come from the ``clocks`` check of the
-first whole sign-off run.
+whole sign-off run of commit b7ac5fc.
 
 .. list-table::
    :header-rows: 1
@@ -205,28 +210,28 @@ first whole sign-off run.
      - Port registers
    * - ``core_clk``
      - slow
-     - 2.077
-     - 0.838
-     - 408, 85 beyond the 0.5 ns limit
+     - 2.087
+     - 0.420
+     - 407
    * - ``core_clk``
      - fast
-     - 0.910
-     - 0.426
-     - 408
+     - 0.924
+     - 0.221
+     - 407
    * - ``ctrl_clk``
      - slow
-     - 2.414
-     - 0.016
+     - 2.227
+     - 0.009
      - 63
    * - ``ctrl_clk``
      - fast
-     - 1.015
-     - 0.010
+     - 0.929
+     - 0.009
      - 63
 
-The timing models of the same database give the insertion delay of the
-rising edge from an ideal edge at the clock pin over all sinks, the SRAM clock
-pins included.
+The timing models of the final database of commit b7ac5fc give the insertion
+delay of the rising edge from an ideal edge at the clock pin over all sinks,
+the SRAM clock pins included.
 
 .. list-table::
    :header-rows: 1
@@ -237,23 +242,25 @@ pins included.
      - ``max_clock_tree_path`` (ns)
    * - ``core_clk``
      - slow
-     - 0.816
-     - 2.845
+     - 1.013
+     - 2.954
    * - ``core_clk``
      - fast
-     - 0.360
-     - 1.389
+     - 0.410
+     - 1.457
    * - ``ctrl_clk``
      - slow
-     - 2.254
-     - 2.395
+     - 2.180
+     - 2.197
    * - ``ctrl_clk``
      - fast
-     - 0.952
-     - 1.014
+     - 0.910
+     - 0.926
 
 The minimum of ``core_clk`` is the SRAM clock branch, which clocks the macros
-about 1 ns before the registers by design.
+before the registers by design. The clock report (``make check-clocks``) on
+the final database of commit b7ac5fc puts the macro clock pins 0.54 to 0.87 ns
+ahead of the mean register arrival at slow.
 
 Supply
 ------
@@ -268,9 +275,9 @@ from 0 to 10) and VSS 12.2 um below each VDD strap, as in a TopMetal1 pair.
 That gives 341 feed points on each rail. ``scripts/power_sources.tcl`` writes
 them from the placed database into ``signoff/dbs.power.toml``.
 
-On these feed points the first whole sign-off run measured a static drop of
-0.20% on VDD and 0.17% on VSS at the typical corner, against the
-specification's limit of 3% per rail. A sparser chip grid raises the block's
+On these feed points the whole sign-off run of commit b7ac5fc measured a
+static drop of 0.19% on VDD and 0.24% on VSS at the typical corner, against
+the specification's limit of 3% per rail. A sparser chip grid raises the block's
 drop. Your own drop down to the crossings adds to the block's, so the 3% is
 shared between the two levels.
 
@@ -344,7 +351,9 @@ release it.
 With a read latency of three rising edges, the read-back path from the dwell
 column to ``bist_dout`` missed setup by 1.569 ns at slow in the first whole
 sign-off run. The fourth edge is a register beside each macro column on that
-path.
+path. In the whole sign-off run of commit b7ac5fc every read-back path meets
+setup at slow, the dwell column path by 2.744 ns and the map word path by
+1.016 ns.
 
 Scan test
 ---------
@@ -361,24 +370,24 @@ are held low.
    * - Chains
      - Clock
      - Flip-flops in each
-   * - 0 to 13
+   * - 0, 2, 4, 6, 8, 10 and 12
      - ``core_clk``
-     - 336
-   * - 14
+     - 342
+   * - 1, 3, 5, 7, 9, 11, 13 and 14
      - ``core_clk``
-     - 337
+     - 343
    * - 15
      - ``ctrl_clk``
      - 295
 
-The chains hold all 5,336 flip-flops. The lengths come from the scan shift
-simulation (``make check-scan``) on the routed database of commit fcbc2be.
+The chains hold all 5,433 flip-flops. The lengths come from the scan shift
+simulation (``make check-scan``) on the final database of commit b7ac5fc.
 Shift at up to 20 MHz, as ``dbs_shift.sdc`` gives: both clocks at 50 ns with
 rising edges aligned, ``test_mode`` and ``scan_en`` at 1, and 20 ns input and
 output budgets on every port against its clock (the scan ports against
-both). Uncertainty and derate are those of the functional mode. Its worst hold slack in the
-first whole sign-off run was 0.012 ns at fast, so keep the skew between your
-scan launch and the block's clock pins small.
+both). Uncertainty and derate are those of the functional mode. Its worst hold
+slack in the whole sign-off run of commit b7ac5fc was 0.025 ns at fast, so
+keep the skew between your scan launch and the block's clock pins small.
 
 Read-back of the views
 ----------------------
@@ -402,7 +411,7 @@ handoff-readback-fails`` shows the comparison failing on a slow model whose
 setup constraint at ``s_axis_tdata[0]`` was lengthened by 1 ns.
 
 The differences below are the views' slack less the block's own, from the
-routed database of commit fcbc2be (``make handoff-readback``). A positive
+final database of commit b7ac5fc (``make handoff-readback``). A positive
 difference means that the views are optimistic.
 
 .. list-table::
@@ -416,55 +425,56 @@ difference means that the views are optimistic.
    * - slow
      - setup at inputs
      - 237
-     - -0.082 (``bist_bm[45]``)
-     - +0.224 (``scan_in[1]``)
+     - -0.077 (``bist_din[39]``)
+     - +0.162 (``s_axis_tvalid``)
    * - slow
      - hold at inputs
      - 237
-     - +0.166 (``s_axil_awaddr[6]``)
-     - +0.416 (``scan_in[1]``)
+     - +0.158 (``bist_din[3]``)
+     - +0.266 (``scan_in[9]``)
    * - slow
      - setup at outputs
      - 179
-     - -0.024 (``s_axil_rdata[18]``)
-     - +0.084 (``scan_out[14]``)
+     - -0.022 (``s_axil_rdata[14]``)
+     - +0.044 (``scan_out[4]``)
    * - slow
      - hold at outputs
      - 179
-     - -0.076 (``scan_out[14]``)
-     - +0.021 (``scan_out[15]``)
+     - -0.041 (``scan_out[10]``)
+     - +0.015 (``s_axil_rdata[14]``)
    * - fast
      - setup at inputs
      - 237
-     - -0.003 (``bist_bm[45]``)
-     - +0.119 (``scan_in[1]``)
+     - +0.002 (``bist_din[39]``)
+     - +0.086 (``bist_men``)
    * - fast
      - hold at inputs
      - 237
-     - +0.060 (``bist_wen``)
-     - +0.156 (``scan_in[1]``)
+     - +0.046 (``bist_din[3]``)
+     - +0.088 (``scan_in[9]``)
    * - fast
      - setup at outputs
      - 179
-     - -0.015 (``scan_out[15]``)
-     - +0.013 (``scan_out[0]``)
+     - -0.021 (``m_axis_tdata[11]``)
+     - +0.001 (``scan_out[15]``)
    * - fast
      - hold at outputs
      - 179
-     - -0.012 (``scan_out[0]``)
-     - +0.013 (``scan_out[15]``)
+     - -0.002 (``scan_out[15]``)
+     - +0.017 (``m_axis_tdata[11]``)
 
-The outputs agree within 0.08 ns, because their clock-to-output arcs are
+The outputs agree within 0.05 ns, because their clock-to-output arcs are
 derated in the wrapper as in the block. The inputs are optimistic, most of
-all for hold, because their constraints carry no derate. The largest
-differences are at the scan and BIST data inputs, whose paths carry long hold
-delay chains. Keep a hold slack of at least 0.42 ns at slow and 0.16 ns at
-fast at the block's inputs when you time with the models, or time those
-inputs flat with the netlist and the parasitics. The 34 ports without a timed
-path (both clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11
-constant outputs) have none in the views either.
+all for hold, because their constraints carry no derate. The largest hold
+differences are at the scan inputs, whose paths carry long hold delay chains.
+Keep a hold slack of at least 0.27 ns at slow and 0.09 ns at fast at the
+block's inputs when you time with the models, or time those inputs flat with
+the netlist and the parasitics. The 34 ports without a timed path (both
+clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11 constant
+outputs) have none in the views either.
 
-Note that the block's own setup slack at ``scan_in[1]`` is -0.283 ns at slow,
-from the ``ctrl_clk`` budget of that port into a ``core_clk`` scan
-flip-flop, and the views show -0.059 ns there. The same path fails in the
-first whole sign-off run.
+Note that the block's own setup slack at ``scan_in[1]``, from the
+``ctrl_clk`` budget of that port into a ``core_clk`` scan flip-flop, was
+-0.283 ns at slow on the routed database of commit fcbc2be, and the same path
+failed in the first whole sign-off run. On the final database of commit
+b7ac5fc it is +1.115 ns at slow, and the views show +1.202 ns there.

@@ -130,3 +130,23 @@ files beside this table.
      - 0 (router)
      - 862,836 (tree), 883,782 (global route)
      - ``closure.rst``
+   * - closure ECO
+     - 66c6d85
+     - ECO on the routed database; result rejected (b7ac5fc)
+     - +0.035 (ECO), -0.261 (kept)
+     - 0 (ECO), -0.261 (kept)
+     - -0.862 (ECO), -0.066 (kept)
+     - -
+     - 0 (router)
+     - 889,600 (ECO), 883,869 (kept)
+     - ``closure.rst``
+   * - closure final and whole sign-off
+     - b7ac5fc
+     - final database, GDS, views, whole sign-off run
+     - -0.666 (sign-off)
+     - -2.722 (sign-off)
+     - -0.039 at fast (sign-off)
+     - 0
+     - 0 (router); kit DRC clean, LVS clean
+     - 883,869
+     - ``closure.rst``
