@@ -9,7 +9,7 @@ from pathlib import Path
 # Largest difference between a port's slack from the views and the block's own
 # write_timing_model leaves the 5% derate out of the input constraints, which
 # makes them optimistic by up to 0.42 ns at slow and 0.16 ns at fast on the
-# routed block of commit fcbc2be.
+# routed block of commit fcbc2be and 0.27 and 0.09 ns on that of b7ac5fc.
 TOLERANCE_NS = {"slow": 0.5, "fast": 0.2}
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
