@@ -51,26 +51,25 @@ cts: place
 	  --outputs $(REPORTS)/4_cts_clock.txt -- \
 	  $(OPENROAD) scripts/report_cts.tcl
 
-# Global route judged first, then antenna repair and detailed route
+# Global route judged first, then detailed route with its antenna repair and
+# the ECO in the same session (flow/eco.tcl)
 ROUTE_SETTINGS = flow/config.mk flow/backend.mk flow/route.mk
 route: cts
 	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl scripts/timing_summary.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(BACKEND) do-5_1_grt
-	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) \
-	  --outputs $(RESULTS)/5_2_route.odb -- \
-	  $(BACKEND) do-5_2_route
+	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
+	  --outputs $(RESULTS)/5_2_route_plain.odb -- \
+	  sh -c 'rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_plain.odb $(REPORTS)/5_4_eco_*.txt; \
+	    $(BACKEND) do-5_2_route || echo "route: the flow stopped after 5_2_route_plain.odb (the ECO); eco-accept passes that database on"'
 
-# Fill, then the ECO on the routed database (flow/eco.tcl): repair on
-# extracted parasitics, placement of the new cells, routing of the changed
-# nets only. Its database is 5_4_eco.odb.
+# ECO acceptance: the routed database with the ECO passes on only if it is
+# no worse than the one without (5_2_route_plain.odb); the one that passes
+# is then filled. Its database is 5_5_eco_accepted.odb.
 eco: route
-	$(STAGE) eco --after route --inputs $(ROUTE_SETTINGS) flow/eco.tcl scripts/timing_summary.tcl constraints/func.sdc constraints/shift.sdc \
-	  --outputs $(RESULTS)/5_4_eco.odb -- \
-	  sh -c '$(BACKEND) do-5_3_fillcell && $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
-	$(STAGE) eco-accept --after eco --inputs scripts/eco_accept.py \
+	$(STAGE) eco-accept --after route --inputs scripts/eco_accept.py flow/fill.tcl \
 	  --outputs $(RESULTS)/5_5_eco_accepted.odb -- \
-	  sh -c 'python3 scripts/eco_accept.py $(RESULTS) $(REPORTS) >$(REPORTS)/5_5_eco_accept.txt && cat $(REPORTS)/5_5_eco_accept.txt'
+	  sh -c 'python3 scripts/eco_accept.py $(RESULTS) $(REPORTS) >$(REPORTS)/5_5_eco_accept.txt && cat $(REPORTS)/5_5_eco_accept.txt && $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_5_eco_fill'
 
 # Final database, netlist, parasitics and GDS from the ECO database
 final: eco

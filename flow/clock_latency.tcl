@@ -6,15 +6,21 @@ namespace eval ::clock_latency {}
 
 # Return the mean latency in ns of a clock's registers at one corner
 # Macros are left out. With names, only the registers of those instances count.
+# The database escapes the brackets of a name (dout_q\[3\]) and the timer does
+# not (dout_q[3]), so both sides are compared without the backslashes.
 proc ::clock_latency::register_mean {clock corner {instances {}}} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $all $clock]} {
     return 0.0
   }
+  set wanted [dict create]
+  foreach name [dict keys $instances] {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
   set total 0.0
   set count 0
   dict for {pin corners} [dict get $all $clock] {
-    if {[llength $instances] && ![dict exists $instances [get_full_name [$pin instance]]]} continue
+    if {[dict size $wanted] && ![dict exists $wanted [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
     if {![dict exists $corners $corner]} continue
     set total [expr {$total + [dict get $corners $corner]}]
     incr count

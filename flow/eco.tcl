@@ -1,27 +1,44 @@
-# ECO on the routed block
+# ECO on the routed block, in the detailed-route session
 
-# The routed and filled database is timed on extracted parasitics at slow
-# and fast with the func constraints, and the last misses are
-# repaired there: design limits (slew, capacitance, fanout), setup and hold
-# in func. Shift hold was repaired after the tree (cts_shift.tcl). Only
-# new and resized cells move, only the nets whose pins changed are routed
-# again, and the gaps are filled again. The result is 5_4_eco.odb, which
-# the final stage finishes.
+# The flow sources this after detailed routing and its antenna repair
+# (POST_DETAIL_ROUTE_TCL), before it writes 5_2_route.odb. The routed
+# database is first written as it stands (5_2_route_plain.odb), then timed
+# on extracted parasitics at slow and fast with the func constraints, and
+# the last misses are repaired there: design limits (slew, capacitance,
+# fanout), setup and hold in func. Shift hold was repaired after the tree
+# (cts_shift.tcl). Only new and resized cells move, only the nets whose pins
+# changed are routed again, and the router keeps every other wire.
+#
+# It runs in the route session because the router, given a routed database
+# read back from disk, does not keep its wires: in the first ECO (run record
+# Closure, ECO on the routed database) it stopped on wires it read as not
+# orthogonal (DRT-1010), and once those were taken out it routed every net
+# again from the guides, which moved the latest core_clk register 1.2 ns
+# later. Within the session that routed the block, a further detailed_route
+# routes only what changed. scripts/eco_accept.py then passes the ECO result
+# on only if it is no worse than 5_2_route_plain.odb.
+# The flow sources its hooks inside a procedure: run this one at global level
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
 set ::dbs_root [file normalize [file join [file dirname [info script]] ..]]
-source $::env(SCRIPTS_DIR)/load.tcl
-# The constraints are read once, after the parasitics: the port budgets
-# refer to clock pins, and a second reading over them stopped the timer.
-set empty [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
-close $empty
-load_design 5_3_fillcell.odb 5_4_eco_none.sdc
 set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_plain.odb
+utl::info FLW 950 "eco: routed database written as 5_2_route_plain.odb"
 
-# Extracted parasitics, as the finished block will have them
+# Extracted parasitics at the sign-off corners: slow with maximum RC and fast
+# with minimum RC, each 11% from the kit's nominal extraction rules (the
+# sign-off tool's timing notes, corners and parasitics)
+set ::eco_rc_factor 0.11
 proc ::eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach {corner factor} [list slow [expr {1 + $::eco_rc_factor}] fast [expr {1 - $::eco_rc_factor}]] {
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
   }
 }
 
@@ -35,10 +52,8 @@ proc ::eco_report {label} {
   close $handle
   utl::info FLW 951 "eco $label: $violations slew, capacitance and fanout violations"
 }
-::eco_extract 5_4_eco_before
-set ::clock_tree_built 1
-read_sdc $::env(DBS_SDC)
 set_propagated_clock [all_clocks]
+::eco_extract 5_4_eco_before
 ::eco_report before
 
 # Record every net's pins and every cell's place, master and status
@@ -64,17 +79,70 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Repair on the routed wires
-source $::env(FASTROUTE_TCL)
-remove_fillers
+# Clock nets over the kit's fanout limit of 8 (one gated clock's root buffer
+# drove 16 loads in the whole sign-off run of the closure database): the
+# driving buffer is copied beside each further group of eight loads, so
+# every load keeps the same number of stages and its timing repair below
+# sees the new nets
+proc ::eco_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set loads [lsort -integer -index 1 $loads]
+    set count [expr {int(ceil(double([llength $loads]) / $limit))}]
+    for {set g 1} {$g < $count} {incr g} {
+      set group [lrange $loads [expr {$g * [llength $loads] / $count}] [expr {($g + 1) * [llength $loads] / $count - 1}]]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_eco_copy_$g]
+      $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block [$net getName]_eco_copy_$g]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+    utl::info FLW 958 "eco: clock net [$net getName] drove [llength $loads] loads, [expr {$count - 1}] copies of [$inst getName]"
+  }
+  utl::info FLW 959 "eco: $copies clock buffer copies for the fanout limit of $limit"
+}
+
+# Repair on the routed wires, within an incremental global route that
+# records every net changed from here on
 global_route -start_incremental
+::eco_split_clock_fanout 8
 repair_design -max_wire_length $::env(DBS_MAX_WIRE_UM) -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0.04 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+# Delay cells that hold repair put in front of macro pins can break their
+# slew limit at fast (seen on a trial block): repair the limits once more
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Keep hold buffers out of the blend loop, as the tree stage does
 set added {}
@@ -107,51 +175,17 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Return whether a net's wire has a segment that is not orthogonal
-# The database shifts a wire's end to the new pin when a cell is resized;
-# the detailed router stops on such a segment (DRT-1010).
-proc ::eco_diagonal {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last ""
-  while 1 {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last ""
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        return 1
-      }
-      set last $point
-    }
-  }
-}
-
-# Route again only the nets whose pins changed, moved or were resized, and
-# any net whose wire is no longer orthogonal
+# Route again only the nets whose pins changed, moved or were resized
 set after_nets [::eco_signatures]
 set changed 0
-set diagonal 0
 dict for {name terms} $after_nets {
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $terms} continue
   set net [$block findNet $name]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $terms} {
-    if {![::eco_diagonal $net]} continue
-    incr diagonal
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr changed
 }
-utl::info FLW 954 "eco: $diagonal unchanged nets with a wire that is not orthogonal"
 set new_cells 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -165,85 +199,22 @@ foreach inst [$block getInsts] {
 utl::info FLW 953 "eco: $new_cells new cells, $resized resized, $changed nets to route again"
 global_route -end_incremental
 
-# Wires that the incremental global route left with a segment that is not
-# orthogonal are taken out and routed again
-for {set round 0} {$round < 3} {incr round} {
-  set diagonal {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [::eco_diagonal $net]} {
-      lappend diagonal $net
-    }
-  }
-  utl::info FLW 955 "eco: [llength $diagonal] nets with a wire that is not orthogonal after global route"
-  if {![llength $diagonal]} break
-  global_route -start_incremental
-  foreach net $diagonal {
-    utl::info FLW 956 "eco: wire of [$net getName] taken out"
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-# The router stops on a wire that it reads as not orthogonal (DRT-1010); it
-# names the net in the log. Such nets lose their wires and are routed again.
-proc ::eco_detailed_route {route_args} {
-  set block [ord::get_db_block]
-  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
-  set log $::env(LOG_DIR)/$stem.log
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set start [file size $log]
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    after 2000
-    set handle [open $log]
-    seek $handle $start
-    set text [read $handle]
-    close $handle
-    set names {}
-    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
-      lappend names $name
-    }
-    set names [lsort -unique $names]
-    utl::info FLW 957 "eco: detailed route stopped ($message), [llength $names] nets read as not orthogonal"
-    if {![llength $names]} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
+foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend route_args $option $::env($variable)
   }
-  error "eco: detailed route did not finish"
 }
-::eco_detailed_route $route_args
+detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  ::eco_detailed_route $route_args
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Fill again and time the result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Time the result
 ::eco_extract 5_4_eco_after
 ::eco_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -10,3 +10,7 @@ export TNS_END_PERCENT = 10
 # Filling
 # Decap cells break Metal1 spacing once placed after detailed routing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO in the detailed-route session (flow/eco.tcl): the router keeps its own
+# wires only within the session that routed them
+export POST_DETAIL_ROUTE_TCL = $(DBS_ROOT)/flow/eco.tcl

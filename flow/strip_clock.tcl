@@ -1,4 +1,4 @@
-# Clock branches to the edge strips
+# Clock branches to the edge strips and the column channels
 
 # The input registers sit in the strip between the west edge and the dwell
 # column, and the output registers in the strip between the map column and
@@ -11,15 +11,23 @@
 # column gap nearest to them, one wire through the gap, and two levels of
 # buffers in the strip with at most eight loads each. Delay buffers at the
 # head then bring the strip's mean arrival to the register mean at slow.
+# A channel between two macros of a column (cts_pre.tcl) takes the same
+# branch: its gap is the channel itself, and its buffers are grouped along
+# the channel rather than up the strip.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::strip_spacing [expr {300 * $dbu}]
 set ::strip_window 0.10
 
-# Group loads by height into clusters of at most eight
+# Group loads along the longer side of their spread, by height in a strip
+# and by x in a channel, into clusters of at most eight
 proc ::strip_groups {items size} {
-  set items [lsort -integer -index 3 $items]
+  set xs [lmap item $items {lindex $item 2}]
+  set ys [lmap item $items {lindex $item 3}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$x_spread > $y_spread ? 2 : 3}] $items]
   set count [expr {int(ceil(double([llength $items]) / $size))}]
   set groups {}
   for {set g 0} {$g < $count} {incr g} {
@@ -47,11 +55,13 @@ proc ::strip_offset {names corner} {
   return [list [expr {$strip - $all}] $strip $all]
 }
 
-# Build the branch of one side (west or east)
+# Build the branch of one strip (west or east) or channel (west_channel_N,
+# east_channel_N); the name's first word gives the column
 proc ::strip_branch {side records} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set prefix ${side}_clock
+  set column [lindex [split $side _] 0]
 
   # The registers and their mean position
   set pins {}
@@ -71,7 +81,7 @@ proc ::strip_branch {side records} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {($side eq "west") == ([$box xMin] < $middle)} {
+    if {($column eq "west") == ([$box xMin] < $middle)} {
       lappend macros [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
     }
   }
@@ -87,7 +97,7 @@ proc ::strip_branch {side records} {
   foreach macro $macros {
     lappend xs [lindex $macro 2] [lindex $macro 3]
   }
-  if {$side eq "west"} {
+  if {$column eq "west"} {
     set mouth_x [expr {[tcl::mathfunc::max {*}$xs] + 12 * $dbu}]
   } else {
     set mouth_x [expr {[tcl::mathfunc::min {*}$xs] - 12 * $dbu}]
@@ -189,9 +199,9 @@ proc ::strip_branch {side records} {
   return $names
 }
 
-foreach side {west east} {
+foreach side [dict keys $::strip_clock_pins] {
   if {![llength [dict get $::strip_clock_pins $side]]} {
-    utl::info FLW 960 "$side clock: no registers in the strip"
+    utl::info FLW 960 "$side clock: no registers taken off the tree"
     continue
   }
   set names($side) [::strip_branch $side [dict get $::strip_clock_pins $side]]
