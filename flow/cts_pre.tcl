@@ -66,6 +66,21 @@ set ::strip_clock_pins [dict create west {} east {}]
 foreach channel $channels {
   dict set ::strip_clock_pins [lindex $channel 0] {}
 }
+# The blend loop's registers (constraints/func.sdc, group blend_loop) of
+# one lane stay together: on a trial tree 30 of them were left on the tree
+# beside the channel branches that clocked the rest, and the loop missed
+# hold by 0.209 ns at slow between the two. Each lane's loop registers join
+# the branch that holds most of them.
+proc ::blend_lane {name} {
+  if {([string match {u_map_tiles.g_lanes.u_lane*.wr_data*} $name] || \
+       [string match {u_map_tiles.g_lanes.u_lane*.history*_data*} $name]) && \
+      [regexp {u_lane(\d+)} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+set sides [dict create]
+set lane_votes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -83,7 +98,33 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  set lane [::blend_lane [$inst getName]]
+  if {$lane ne "" && [string match *_channel_* $side]} {
+    dict incr lane_votes "$lane $side"
+  }
+  if {$side eq "" && $lane eq ""} continue
+  dict set sides [$inst getName] $side
+}
+set lane_side [dict create]
+dict for {key votes} $lane_votes {
+  lassign $key lane side
+  if {![dict exists $lane_side $lane] || $votes > [lindex [dict get $lane_side $lane] 1]} {
+    dict set lane_side $lane [list $side $votes]
+  }
+}
+dict for {lane record} $lane_side {
+  utl::info FLW 920 "blend loop lane $lane: its registers join [lindex $record 0] ([lindex $record 1] of them there)"
+}
+dict for {name side} $sides {
+  set inst [$block findInst $name]
+  set lane [::blend_lane $name]
+  if {$lane ne "" && [dict exists $lane_side $lane]} {
+    set side [lindex [dict get $lane_side $lane] 0]
+  }
   if {$side eq ""} continue
+  # Registers only: a clock gate left off the tree would take no tree for
+  # its gated clock (one drove 101 registers directly on a trial tree)
+  if {[string match *lgcp* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm isOutputSignal]} continue
     set net [$iterm getNet]

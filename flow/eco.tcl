@@ -133,7 +133,24 @@ proc ::eco_split_clock_fanout {limit} {
 # records every net changed from here on
 global_route -start_incremental
 ::eco_split_clock_fanout 8
-repair_design -max_wire_length $::env(DBS_MAX_WIRE_UM) -slew_margin 10 -cap_margin 10 -verbose
+
+# The tree stage marks the blend loop's nets do-not-touch so that no repair
+# buffers them (cts_loop.tcl). That also kept hold repair from a scan path
+# that leaves the loop (u_lane1.wr_data[4] to add_amp[11], -0.201 ns at fast
+# after the tree). Here the marks come off for the repair, hold buffers
+# inside the loop are taken out again below, and the marks go back on.
+set ::eco_untouched {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend ::eco_untouched [$net getName]
+  }
+}
+utl::info FLW 945 "eco: [llength $::eco_untouched] do-not-touch nets opened for the repair"
+# Limits only, without the wire-length cap of the earlier stages: on the
+# routed block that cap found 403 wires and its 444 buffers made 1,100 nets
+# to route again (trial on the routed database of commit b7ac5fc's flow)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
@@ -143,6 +160,91 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # Delay cells that hold repair put in front of macro pins can break their
 # slew limit at fast (seen on a trial block): repair the limits once more
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# What design repair leaves: it judged the last limit misses on its own
+# estimate of the wires and left 20 capacitance misses of the extracted
+# block in place (trial on the routed database of commit b7ac5fc's flow).
+# Each driver of a remaining miss takes the next drive strength of its kind
+# (sg13g2_sdfrbpq_1 allows 0.3 pF, sg13g2_sdfrbpq_2 0.6 pF); a macro output
+# pin gets a buffer beside it instead.
+proc ::eco_limit_drivers {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_repair_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set drivers [dict create]
+  foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 946 "eco: limit miss at $name, no instance found"
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} continue
+    if {![$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      set iterm ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq ""} continue
+    }
+    dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+  }
+  set upsized 0
+  set buffered 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      set box [$iterm getBBox]
+      set macro_box [$inst getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      if {[$box yMin] + [$box yMax] > [$macro_box yMin] + [$macro_box yMax]} {
+        set y [expr {double([$macro_box yMax]) / $dbu + 5}]
+      } else {
+        set y [expr {double([$macro_box yMin]) / $dbu - 5}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] $y] \
+        -buffer_name eco_macro_out_$buffered
+      incr buffered
+      continue
+    }
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} continue
+    set bigger ""
+    foreach next [list [expr {$size * 2}] [expr {$size * 4}]] {
+      set candidate [$db findMaster $stem$next]
+      if {$candidate ne "NULL"} {
+        set bigger $candidate
+        break
+      }
+    }
+    if {$bigger eq "" || [$inst isDoNotTouch]} {
+      utl::warn FLW 947 "eco: limit miss driven by $name, no larger [$master getName]"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [$bigger getName]
+    incr upsized
+  }
+  utl::info FLW 948 "eco: $upsized drivers of limit misses upsized, $buffered macro outputs buffered"
+}
+::eco_limit_drivers
 
 # Keep hold buffers out of the blend loop, as the tree stage does
 set added {}
@@ -155,6 +257,12 @@ set loop_buffers [::blend_loop_members $added]
 utl::info FLW 952 "eco: [llength $added] hold buffers, [llength $loop_buffers] in the blend loop"
 if {[llength $loop_buffers]} {
   remove_buffers {*}$loop_buffers
+}
+foreach name $::eco_untouched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
 
 # Place only new and resized cells: the others are locked meanwhile

@@ -55,6 +55,23 @@ proc ::strip_offset {names corner} {
   return [list [expr {$strip - $all}] $strip $all]
 }
 
+# The channels' branches share one root buffer at the clock pin, so that
+# the pin drives no more than the kit's fanout limit of 8
+proc ::strip_channel_root {port_net} {
+  set block [ord::get_db_block]
+  set net [$block findNet channel_clock_root_net]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set root [::sram_buffer channel_clock_root sg13g2_buf_16 \
+    [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$::core yMin] + 3 * $::row_height}]]
+  [$root findITerm A] connect $port_net
+  set net [::sram_net channel_clock_root_net]
+  [$root findITerm X] connect $net
+  return $net
+}
+
 # Build the branch of one strip (west or east) or channel (west_channel_N,
 # east_channel_N); the name's first word gives the column
 proc ::strip_branch {side records} {
@@ -72,7 +89,11 @@ proc ::strip_branch {side records} {
     lappend pins [list $inst [$inst findITerm $pin_name] \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set root [$block findNet [lindex $records 0 2]]
+  set port_net [$block findNet [lindex $records 0 2]]
+  set root $port_net
+  if {[string match *_channel_* $side]} {
+    set root [::strip_channel_root $port_net]
+  }
   lassign [::strip_centre $pins] strip_x strip_y
 
   # The column of this side, and its gap nearest to the registers' mean height
@@ -106,7 +127,7 @@ proc ::strip_branch {side records} {
     $side [llength $pins] [expr {double($gap_y) / $dbu}] [expr {double($mouth_x) / $dbu}]]
 
   # Head buffer at the clock pin
-  set port_box [[lindex [$root getBTerms] 0] getBBox]
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
   set head_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set head_y [expr {[$::core yMin] + 2 * $::row_height}]
   set head [::sram_buffer ${prefix}_head sg13g2_buf_16 $head_x $head_y]
