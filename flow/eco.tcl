@@ -31,8 +31,16 @@ utl::info FLW 950 "eco: routed database written as 5_2_route_plain.odb"
 # with minimum RC, each 11% from the kit's nominal extraction rules (the
 # sign-off tool's timing notes, corners and parasitics)
 set ::eco_rc_factor 0.11
+# adjust_rc keeps its last factor and scales a new extraction by the ratio
+# of the next factor to it: without the return to 1, the extraction after
+# the ECO read 12% above the one before it (1.11 / 0.89) and made the ECO
+# look worse than the routed database (run record Closure, second round).
 proc ::eco_extract {name} {
+  if {[info exists ::eco_extracted]} {
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set ::eco_extracted 1
   foreach {corner factor} [list slow [expr {1 + $::eco_rc_factor}] fast [expr {1 - $::eco_rc_factor}]] {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
@@ -151,7 +159,10 @@ utl::info FLW 945 "eco: [llength $::eco_untouched] do-not-touch nets opened for 
 # routed block that cap found 403 wires and its 444 buffers made 1,100 nets
 # to route again (trial on the routed database of commit b7ac5fc's flow)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+# The resizer times the nets that it changes on its own estimate: on the
+# closure database it read +0.097 ns after one resize on a path that the
+# extraction then put at about -0.2 ns, so setup is repaired with room
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
@@ -253,7 +264,27 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-set loop_buffers [::blend_loop_members $added]
+# A hold buffer that drives only scan data pins (SCD) lies on a scan path
+# between two loop registers, not on the loop's functional path, and stays:
+# the lanes' scan paths missed hold by 0.130 ns at slow on the closure
+# database because the filter had taken such buffers out.
+set loop_buffers {}
+foreach name [::blend_loop_members $added] {
+  set inst [$block findInst $name]
+  set scan_only [expr {$inst ne "NULL"}]
+  if {!$scan_only} {
+    lappend loop_buffers $name
+    continue
+  }
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+      set scan_only 0
+    }
+  }
+  if {!$scan_only} {
+    lappend loop_buffers $name
+  }
+}
 utl::info FLW 952 "eco: [llength $added] hold buffers, [llength $loop_buffers] in the blend loop"
 if {[llength $loop_buffers]} {
   remove_buffers {*}$loop_buffers
