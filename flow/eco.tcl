@@ -233,27 +233,47 @@ proc ::eco_limit_drivers {} {
       }
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
         -location [list [expr {double([$box xMin]) / $dbu}] $y] \
-        -buffer_name eco_macro_out_$buffered
+        -buffer_name eco_limit_buffer_$buffered
       incr buffered
       continue
     }
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} continue
+    # Four times the drive where the kind has it: one step left macro
+    # address pins at the slow limit (0.60 ns against 0.595 ns)
     set bigger ""
-    foreach next [list [expr {$size * 2}] [expr {$size * 4}]] {
+    foreach next [list [expr {$size * 4}] [expr {$size * 2}]] {
       set candidate [$db findMaster $stem$next]
       if {$candidate ne "NULL"} {
         set bigger $candidate
         break
       }
     }
-    if {$bigger eq "" || [$inst isDoNotTouch]} {
-      utl::warn FLW 947 "eco: limit miss driven by $name, no larger [$master getName]"
+    if {[$inst isDoNotTouch]} {
+      utl::warn FLW 947 "eco: limit miss driven by $name, which is do-not-touch"
       continue
     }
-    replace_cell [get_cells [$inst getName]] [$bigger getName]
-    incr upsized
+    if {$bigger ne ""} {
+      replace_cell [get_cells [$inst getName]] [$bigger getName]
+      incr upsized
+      continue
+    }
+    # A gate with no larger size (sg13g2_o21ai_1 at a map macro's B_ADDR[0],
+    # 0.76 ns against 0.595 ns after the ECO of a579897) gets a buffer beside
+    # it that drives its loads
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name eco_limit_buffer_$buffered
+    incr buffered
   }
-  utl::info FLW 948 "eco: $upsized drivers of limit misses upsized, $buffered macro outputs buffered"
+  utl::info FLW 948 "eco: $upsized drivers of limit misses upsized, $buffered buffers added at macro outputs and at drivers with no larger size"
 }
 ::eco_limit_drivers
 
