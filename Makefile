@@ -58,7 +58,7 @@ route: cts
 	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl scripts/timing_summary.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(BACKEND) do-5_1_grt
-	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
+	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
 	  --outputs $(RESULTS)/5_2_route_plain.odb -- \
 	  sh -c 'rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_plain.odb $(REPORTS)/5_4_eco_*.txt; \
 	    $(BACKEND) do-5_2_route || echo "route: the flow stopped after 5_2_route_plain.odb (the ECO); eco-accept passes that database on"'
@@ -67,9 +67,12 @@ route: cts
 # no worse than the one without (5_2_route_plain.odb); the one that passes
 # is then filled. Its database is 5_5_eco_accepted.odb.
 eco: route
-	$(STAGE) eco-accept --after route --inputs scripts/eco_accept.py flow/fill.tcl \
+	$(STAGE) eco-accept --after route --inputs scripts/eco_accept.py flow/eco_after.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/fill.tcl \
 	  --outputs $(RESULTS)/5_5_eco_accepted.odb -- \
-	  sh -c 'python3 scripts/eco_accept.py $(RESULTS) $(REPORTS) >$(REPORTS)/5_5_eco_accept.txt && cat $(REPORTS)/5_5_eco_accept.txt && $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_5_eco_fill'
+	  sh -c 'rm -f $(REPORTS)/5_4_eco_after*; \
+	    if [ -f $(RESULTS)/5_2_route.odb ]; then $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_after.tcl RUN_LOG_NAME_STEM=5_4_eco_after || exit 1; fi; \
+	    python3 scripts/eco_accept.py $(RESULTS) $(REPORTS) >$(REPORTS)/5_5_eco_accept.txt && cat $(REPORTS)/5_5_eco_accept.txt && \
+	    $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_5_eco_fill'
 
 # Final database, netlist, parasitics and GDS from the ECO database
 final: eco

@@ -7,7 +7,12 @@
 # the last misses are repaired there: design limits (slew, capacitance,
 # fanout), setup and hold in func. Shift hold was repaired after the tree
 # (cts_shift.tcl). Only new and resized cells move, only the nets whose pins
-# changed are routed again, and the router keeps every other wire.
+# changed are routed again, and the router keeps every other wire. The
+# extraction runs in a session of its own (flow/eco_extract.tcl), because
+# extract_parasitics drops the router's patch wires from the database in
+# memory, and the flow writes that database after this hook: in the run of
+# a579897 that left 7,597 Metal2, 1,439 Metal3 and 547 Metal4 minimum-area
+# faults in the routed block.
 #
 # It runs in the route session because the router, given a routed database
 # read back from disk, does not keep its wires: in the first ECO (run record
@@ -27,41 +32,9 @@ set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_plain.odb
 utl::info FLW 950 "eco: routed database written as 5_2_route_plain.odb"
 
-# Extracted parasitics at the sign-off corners: slow with maximum RC and fast
-# with minimum RC, each 11% from the kit's nominal extraction rules (the
-# sign-off tool's timing notes, corners and parasitics)
-set ::eco_rc_factor 0.11
-# adjust_rc keeps its last factor and scales a new extraction by the ratio
-# of the next factor to it: without the return to 1, the extraction after
-# the ECO read 12% above the one before it (1.11 / 0.89) and made the ECO
-# look worse than the routed database (run record Closure, second round).
-proc ::eco_extract {name} {
-  if {[info exists ::eco_extracted]} {
-    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::eco_extracted 1
-  foreach {corner factor} [list slow [expr {1 + $::eco_rc_factor}] fast [expr {1 - $::eco_rc_factor}]] {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
-}
-
-source $::dbs_root/scripts/timing_summary.tcl
-proc ::eco_report {label} {
-  ::timing_summary eco_$label $::env(REPORTS_DIR)/5_4_eco_$label.txt
-  set file $::env(REPORTS_DIR)/5_4_eco_${label}_limits.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set handle [open $file]
-  set violations [regexp -all {VIOLATED} [read $handle]]
-  close $handle
-  utl::info FLW 951 "eco $label: $violations slew, capacitance and fanout violations"
-}
+source $::dbs_root/flow/eco_common.tcl
 set_propagated_clock [all_clocks]
-::eco_extract 5_4_eco_before
+::eco_extract 5_4_eco_before $::env(RESULTS_DIR)/5_2_route_plain.odb
 ::eco_report before
 
 # Record every net's pins and every cell's place, master and status
@@ -374,6 +347,5 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Time the result
-::eco_extract 5_4_eco_after
-::eco_report after
+# The flow writes the result as 5_2_route.odb; the acceptance stage times it
+# (flow/eco_after.tcl)
