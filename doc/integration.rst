@@ -7,12 +7,10 @@ time it. Ports and registers are in :doc:`interface`, the function in
 :doc:`specification`.
 
 Unless a figure names another source, it comes from the final database of
-commit b7ac5fc. That is the routed database of the closure flow, because the
-ECO stage result was worse and was not taken (run record *Closure of the first
-sign-off misses*). The whole sign-off run of commit b7ac5fc
-(``build/signoff/dbs``) judged it and failed on slack (setup -0.666 ns at
-slow, hold -0.039 ns at fast) and on electrical limits, so the block is not
-signed off.
+commit e96e937's flow: the routed database with the ECO that the flow
+accepted (run record *Closure, second round*). The whole sign-off run
+of that database (``signoff run signoff/dbs.toml --record``) passed every
+check: SIGNOFF PASS.
 
 Views
 -----
@@ -72,8 +70,8 @@ capacitance by 1.12 and 0.88 through the SPEF capacitance unit, and leave the
 resistance unchanged. Note that the flow's own ``6_final.spef`` is written
 before the renaming and must not be used, because a net whose cell is renamed
 then loses its annotation. Four clock buffer nets lost theirs on the routed
-database of commit fcbc2be. The final database of commit b7ac5fc needed no
-renaming.
+database of commit fcbc2be. The final database of commit e96e937's flow
+needed no renaming.
 
 The constraint files are the block's constraints as OpenSTA reads them on
 the final database with the clock trees propagated, written out with every
@@ -96,8 +94,8 @@ must allow for it:
 * The 5% derate. ``write_timing_model`` ignores ``set_timing_derate``, so the
   arcs are nominal. Derate the clock-to-output arcs as you derate any cell.
   The setup and hold constraints at the inputs cannot be derated this way.
-  They are optimistic by up to 0.27 ns at slow and 0.09 ns at fast on the
-  final database of commit b7ac5fc (see `Read-back of the views`_).
+  They are optimistic by up to 0.31 ns at slow and 0.10 ns at fast on the
+  final database of commit e96e937's flow (see `Read-back of the views`_).
 * The dependence of the input constraints on the input and clock slew. They
   are single values, taken with the ``sg13g2_buf_4`` driver of the block's
   constraints at each data input and an ideal edge at each clock pin.
@@ -198,7 +196,7 @@ are clocked that much later than the block's clock pin. The mean below counts
 from the clock edge at the pin, with the ``sg13g2_buf_4`` driver of the
 constraints ahead of it. The spread is the largest distance of a port
 register from the mean. The figures come from the ``clocks`` check of the
-whole sign-off run of commit b7ac5fc.
+whole sign-off run of the final database of commit e96e937's flow.
 
 .. list-table::
    :header-rows: 1
@@ -210,26 +208,26 @@ whole sign-off run of commit b7ac5fc.
      - Port registers
    * - ``core_clk``
      - slow
-     - 2.087
-     - 0.420
+     - 2.145
+     - 0.375
      - 407
    * - ``core_clk``
      - fast
-     - 0.924
-     - 0.221
+     - 0.935
+     - 0.110
      - 407
    * - ``ctrl_clk``
      - slow
-     - 2.227
-     - 0.009
+     - 2.339
+     - 0.008
      - 63
    * - ``ctrl_clk``
      - fast
-     - 0.929
-     - 0.009
+     - 0.962
+     - 0.010
      - 63
 
-The timing models of the final database of commit b7ac5fc give the insertion
+The timing models of the final database of commit e96e937's flow give the insertion
 delay of the rising edge from an ideal edge at the clock pin over all sinks,
 the SRAM clock pins included.
 
@@ -242,25 +240,26 @@ the SRAM clock pins included.
      - ``max_clock_tree_path`` (ns)
    * - ``core_clk``
      - slow
-     - 1.013
-     - 2.954
+     - 0.964
+     - 2.467
    * - ``core_clk``
      - fast
-     - 0.410
-     - 1.457
+     - 0.406
+     - 1.155
    * - ``ctrl_clk``
      - slow
-     - 2.180
-     - 2.197
+     - 2.287
+     - 2.303
    * - ``ctrl_clk``
      - fast
-     - 0.910
-     - 0.926
+     - 0.942
+     - 0.959
 
 The minimum of ``core_clk`` is the SRAM clock branch, which clocks the macros
-before the registers by design. The clock report (``make check-clocks``) on
-the final database of commit b7ac5fc puts the macro clock pins 0.54 to 0.87 ns
-ahead of the mean register arrival at slow.
+before the registers by design. The final stage's report
+(``6_final_timing.txt``) of the database of commit e96e937's flow puts the
+macro clock pins 0.770 to 0.861 ns ahead of the mean register arrival at slow
+and 0.367 to 0.434 ns at fast.
 
 Supply
 ------
@@ -275,8 +274,9 @@ from 0 to 10) and VSS 12.2 um below each VDD strap, as in a TopMetal1 pair.
 That gives 341 feed points on each rail. ``scripts/power_sources.tcl`` writes
 them from the placed database into ``signoff/dbs.power.toml``.
 
-On these feed points the whole sign-off run of commit b7ac5fc measured a
-static drop of 0.19% on VDD and 0.24% on VSS at the typical corner, against
+On these feed points the whole sign-off run of the final database of commit
+e96e937's flow measured a static drop of 0.14% on VDD and 0.15% on VSS at
+the typical corner, against
 the specification's limit of 3% per rail. A sparser chip grid raises the block's
 drop. Your own drop down to the crossings adds to the block's, so the 3% is
 shared between the two levels.
@@ -351,9 +351,9 @@ release it.
 With a read latency of three rising edges, the read-back path from the dwell
 column to ``bist_dout`` missed setup by 1.569 ns at slow in the first whole
 sign-off run. The fourth edge is a register beside each macro column on that
-path. In the whole sign-off run of commit b7ac5fc every read-back path meets
-setup at slow, the dwell column path by 2.744 ns and the map word path by
-1.016 ns.
+path. In the whole sign-off run of the database of commit e96e937's flow
+every path meets setup at every corner (worst +0.155 ns at slow, on another
+path).
 
 Scan test
 ---------
@@ -381,13 +381,15 @@ are held low.
      - 295
 
 The chains hold all 5,433 flip-flops. The lengths come from the scan shift
-simulation (``make check-scan``) on the final database of commit b7ac5fc.
+simulation (``make check-scan``) on the final database of commit e96e937's
+flow.
 Shift at up to 20 MHz, as ``dbs_shift.sdc`` gives: both clocks at 50 ns with
 rising edges aligned, ``test_mode`` and ``scan_en`` at 1, and 20 ns input and
 output budgets on every port against its clock (the scan ports against
 both). Uncertainty and derate are those of the functional mode. Its worst hold
-slack in the whole sign-off run of commit b7ac5fc was 0.025 ns at fast, so
-keep the skew between your scan launch and the block's clock pins small.
+slack in the whole sign-off run of the database of commit e96e937's flow was
++0.038 ns at slow and +0.051 ns at fast, so keep the skew between your scan
+launch and the block's clock pins small.
 
 Read-back of the views
 ----------------------
@@ -411,8 +413,8 @@ handoff-readback-fails`` shows the comparison failing on a slow model whose
 setup constraint at ``s_axis_tdata[0]`` was lengthened by 1 ns.
 
 The differences below are the views' slack less the block's own, from the
-final database of commit b7ac5fc (``make handoff-readback``). A positive
-difference means that the views are optimistic.
+final database of commit e96e937's flow (``make handoff-readback``). A
+positive difference means that the views are optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -425,49 +427,49 @@ difference means that the views are optimistic.
    * - slow
      - setup at inputs
      - 237
-     - -0.077 (``bist_din[39]``)
-     - +0.162 (``s_axis_tvalid``)
+     - -0.078 (``bist_din[37]``)
+     - +0.152 (``scan_in[9]``)
    * - slow
      - hold at inputs
      - 237
-     - +0.158 (``bist_din[3]``)
-     - +0.266 (``scan_in[9]``)
+     - +0.153 (``bist_din[61]``)
+     - +0.303 (``scan_in[14]``)
    * - slow
      - setup at outputs
      - 179
-     - -0.022 (``s_axil_rdata[14]``)
-     - +0.044 (``scan_out[4]``)
+     - -0.030 (``scan_out[15]``)
+     - +0.079 (``scan_out[1]``)
    * - slow
      - hold at outputs
      - 179
-     - -0.041 (``scan_out[10]``)
-     - +0.015 (``s_axil_rdata[14]``)
+     - -0.073 (``scan_out[14]``)
+     - +0.027 (``scan_out[15]``)
    * - fast
      - setup at inputs
      - 237
-     - +0.002 (``bist_din[39]``)
-     - +0.086 (``bist_men``)
+     - +0.006 (``bist_din[37]``)
+     - +0.095 (``s_axis_tvalid``)
    * - fast
      - hold at inputs
      - 237
-     - +0.046 (``bist_din[3]``)
-     - +0.088 (``scan_in[9]``)
+     - +0.041 (``bist_din[61]``)
+     - +0.090 (``scan_in[9]``)
    * - fast
      - setup at outputs
      - 179
-     - -0.021 (``m_axis_tdata[11]``)
-     - +0.001 (``scan_out[15]``)
+     - -0.026 (``m_axis_tdata[15]``)
+     - -0.008 (``scan_out[1]``)
    * - fast
      - hold at outputs
      - 179
-     - -0.002 (``scan_out[15]``)
-     - +0.017 (``m_axis_tdata[11]``)
+     - +0.007 (``scan_out[0]``)
+     - +0.022 (``m_axis_tdata[15]``)
 
-The outputs agree within 0.05 ns, because their clock-to-output arcs are
+The outputs agree within 0.08 ns, because their clock-to-output arcs are
 derated in the wrapper as in the block. The inputs are optimistic, most of
 all for hold, because their constraints carry no derate. The largest hold
 differences are at the scan inputs, whose paths carry long hold delay chains.
-Keep a hold slack of at least 0.27 ns at slow and 0.09 ns at fast at the
+Keep a hold slack of at least 0.31 ns at slow and 0.09 ns at fast at the
 block's inputs when you time with the models, or time those inputs flat with
 the netlist and the parasitics. The 34 ports without a timed path (both
 clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11 constant
@@ -477,4 +479,4 @@ Note that the block's own setup slack at ``scan_in[1]``, from the
 ``ctrl_clk`` budget of that port into a ``core_clk`` scan flip-flop, was
 -0.283 ns at slow on the routed database of commit fcbc2be, and the same path
 failed in the first whole sign-off run. On the final database of commit
-b7ac5fc it is +1.115 ns at slow, and the views show +1.202 ns there.
+e96e937's flow it is +1.099 ns at slow, and the views show +1.179 ns there.

@@ -150,3 +150,63 @@ files beside this table.
      - 0 (router); kit DRC clean, LVS clean
      - 883,869
      - ``closure.rst``
+   * - second round, trees 5 to 7
+     - 106b4f9 and an uncommitted trial
+     - clock tree; stopped in or after the tree stage
+     - -1.283 (tree 6), +0.211 (tree 7)
+     - -23.487 (tree 6), 0 (tree 7)
+     - -0.209 at slow, blend loop (tree 7)
+     - -
+     - -
+     - 873,666 (tree 6)
+     - ``closure_2.rst``
+   * - second round, tree 8 and route
+     - 3cb1b20
+     - clock tree, global route, detailed route
+     - +0.211 (tree), -0.141 (global route)
+     - 0 (tree), -0.325 (global route)
+     - -0.201 at fast (tree), +0.061 (global route)
+     - 0
+     - 0 (router)
+     - 863,119 (tree), 883,840 (global route)
+     - ``closure_2.rst``
+   * - second round, ECO runs A and B
+     - 106b4f9, 3cb1b20
+     - ECO in the route session; both results rejected
+     - -0.326 (A), -0.469 (B, extraction 12% high)
+     - -4.934 (A), -2.898 (B)
+     - +0.044 (A), +0.060 (B)
+     - -
+     - 0 (router)
+     - 889,776 (A), 885,571 (B)
+     - ``closure_2.rst``
+   * - second round, ECO run C and whole sign-off
+     - a579897
+     - ECO accepted, final database, GDS, views, whole sign-off run
+     - +0.155 (sign-off)
+     - 0 (sign-off)
+     - +0.037 at slow (sign-off)
+     - 0
+     - 9,583 minimum-area and 3 spacing faults (sign-off routing), DRC failed
+     - 885,572
+     - ``closure_2.rst``
+   * - second round, ECO run D and whole sign-off
+     - e96e937
+     - ECO accepted, final database, GDS, views, whole sign-off run
+     - +0.155 (sign-off)
+     - 0 (sign-off)
+     - +0.038 at slow (sign-off)
+     - 0
+     - 0 (router, sign-off routing); kit DRC clean, LVS clean; SIGNOFF PASS
+     - 885,683
+     - ``closure_2.rst``
+   * - release run
+     - 994885f
+     - whole sign-off run with the release bars
+     - +0.155 (sign-off)
+     - 0 (sign-off)
+     - +0.038 at slow (sign-off)
+     - 0
+     - kit DRC clean (without the extra rule sets), LVS clean; SIGNOFF PASS
+     - 885,683
+     - ``closure_2.rst``
