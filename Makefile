@@ -176,9 +176,11 @@ signoff-checks: final
 	$(MAKE) check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails
 	$(MAKE) check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
+# make signoff SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run signoff/dbs.toml --out build/signoff/dbs || status=1; \
+	signoff run signoff/dbs.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; \
 	exit $$status
