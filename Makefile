@@ -125,7 +125,7 @@ ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-f
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make
-.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails power-sources check-ir
+.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails clock-branches power-sources check-ir
 
 check-scan:
 	python3 scripts/scan_shift.py
@@ -159,6 +159,12 @@ check-clocks-fails:
 	  echo "check-clocks-fails: the check passed a database without a clock tree"; exit 1; fi
 	@grep "^FAIL  clock tree built" build/checks/clocks_placed.log
 	@echo "check-clocks-fails: the check failed as expected"
+
+# Clock arrival by branch, on the tree stage's placement estimates and on the
+# final database's parasitics, to show how far each branch drifts
+clock-branches:
+	CLOCK_DATABASE=$(RESULTS)/4_cts.odb $(OPENROAD) scripts/clock_branches.tcl
+	CLOCK_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_branches.tcl
 
 power-sources:
 	$(OPENROAD) scripts/power_sources.tcl

@@ -145,6 +145,17 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # slew limit at fast (seen on a trial block): repair the limits once more
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# The input pins on a net, as the timer names them
+proc ::eco_input_pins {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
 # What design repair leaves: it judged the last limit misses on its own
 # estimate of the wires and left 20 capacitance misses of the extracted
 # block in place (trial on the routed database of commit b7ac5fc's flow).
@@ -190,12 +201,7 @@ proc ::eco_limit_drivers {} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      set loads {}
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        }
-      }
+      set loads [::eco_input_pins [$iterm getNet]]
       set box [$iterm getBBox]
       set macro_box [$inst getBBox]
       set dbu [$block getDbUnitsPerMicron]
@@ -233,12 +239,7 @@ proc ::eco_limit_drivers {} {
     # A gate with no larger size (sg13g2_o21ai_1 at a map macro's B_ADDR[0],
     # 0.76 ns against 0.595 ns after the ECO of a579897) gets a buffer beside
     # it that drives its loads
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      }
-    }
+    set loads [::eco_input_pins [$iterm getNet]]
     set box [$inst getBBox]
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \

@@ -19,6 +19,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::strip_spacing [expr {300 * $dbu}]
 set ::strip_window 0.10
+# A channel branch reads later against the register mean once routed than
+# on the placement estimates that balance it here: by 0.17 ns
+# (west_channel_0), 0.14 (east_channel_0), 0.10 (east_channel_2) and
+# 0.06 ns (west_channel_2) at slow between the tree and the final database
+# of run D (run record Closure, second round), which left the BIST
+# read-back registers 0.35 ns after the mean against the clock report's
+# 0.3 ns. The edge strips read earlier instead (0.04 and 0.10 ns). A
+# channel branch is therefore balanced to 0.15 ns before the mean, within
+# the same window.
+set ::strip_channel_target -0.15
 
 # Group loads along the longer side of their spread, by height in a strip
 # and by x in a channel, into clusters of at most eight
@@ -206,10 +216,12 @@ proc ::strip_branch {side records} {
   foreach record $records {
     dict set names [lindex $record 0] 1
   }
+  set target [expr {[string match *_channel_* $side] ? $::strip_channel_target : 0.0}]
   lassign [::strip_offset $names slow] offset strip all
-  utl::info FLW 963 [format "%s clock: strip %.3f ns, registers %.3f ns, offset %.3f ns at slow" $side $strip $all $offset]
+  utl::info FLW 963 [format "%s clock: strip %.3f ns, registers %.3f ns, offset %.3f ns at slow, target %.3f ns" \
+    $side $strip $all $offset $target]
   set added 0
-  while {$offset < -$::strip_window / 2 && $added < 16} {
+  while {$offset < $target - $::strip_window / 2 && $added < 16} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins ${prefix}_head/A] \
       -location [list [expr {double($head_x) / $dbu + 6}] [expr {double($head_y) / $dbu}]] \
       -buffer_name ${prefix}_delay_$added
