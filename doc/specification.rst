@@ -784,7 +784,14 @@ a head buffer at the clock pin, repeaters up the middle region to the mouth
 of the column gap nearest to the strip's registers, one wire through the gap,
 and two levels of buffers in the strip with at most eight loads each. Delay
 buffers at the head bring the strip's mean arrival to within 0.05 ns of the
-register mean at slow.
+register mean at slow. The registers of a channel between two macros of a
+column take the same kind of branch. A channel branch reads 0.06 to 0.17 ns
+later against the register mean once routed than on the placement estimates
+that balance it (run record Closure, third round), so the tree stage brings
+its mean to 0.15 ns before the register mean, within the same 0.05 ns.
+Every branch is measured again once its buffers are legalized, and loses or
+gains a delay buffer at its head until it lies in its window: legalizing
+spreads the delay buffers and lengthens the chain.
 
 Port budgets count from the mean clock arrival, so every register on a port
 path is held near the mean: one still more than 0.25 ns after it at slow

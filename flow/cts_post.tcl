@@ -14,6 +14,9 @@ source $flow_dir/sram_clock.tcl
 source $flow_dir/strip_clock.tcl
 source $flow_dir/ctrl_clock.tcl
 detailed_placement
+if {[::strip_rebalance]} {
+  detailed_placement
+}
 source $flow_dir/port_clock.tcl
 source $flow_dir/clock_leaves.tcl
 detailed_placement

@@ -29,6 +29,7 @@ set ::strip_window 0.10
 # channel branch is therefore balanced to 0.15 ns before the mean, within
 # the same window.
 set ::strip_channel_target -0.15
+set ::strip_branches [dict create]
 
 # Group loads along the longer side of their spread, by height in a strip
 # and by x in a channel, into clusters of at most eight
@@ -238,6 +239,7 @@ foreach side [dict keys $::strip_clock_pins] {
     continue
   }
   set names($side) [::strip_branch $side [dict get $::strip_clock_pins $side]]
+  dict set ::strip_branches $side $names($side)
 }
 foreach side [array names names] {
   foreach corner {slow fast} {
@@ -245,4 +247,73 @@ foreach side [array names names] {
     utl::info FLW 965 [format "%s clock: strip %.3f ns, registers %.3f ns, offset %.3f ns at %s" \
       $side $strip $all $offset $corner]
   }
+}
+
+# Balance again once legalized
+#
+# The delay buffers of every branch go in at one point beside its head, and
+# legalizing spreads them with the root buffers of the other branches and
+# of ctrl_clk, so each link of a delay chain gains wire. In the tree stage
+# of commit 3a64944 that made the west strip 0.2 ns later than it measured
+# here: +0.066 ns after the mean at the end of this script, +0.27 ns once
+# legalized, so that port_clock.tcl moved 66 of its registers onto the
+# strip net. The tree stage therefore calls this after the legalization
+# that follows ctrl_clock.tcl: each branch, measured again, loses the delay
+# buffer in front of its head while it is later than its target window and
+# gains one while it is earlier.
+proc ::strip_last_delay {prefix} {
+  set block [ord::get_db_block]
+  set head_input [[$block findInst ${prefix}_head] findITerm A]
+  set net [$head_input getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ${prefix}_delay_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ::strip_rebalance {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::strip_branches]} {
+    return 0
+  }
+  set changes 0
+  dict for {side names} $::strip_branches {
+    set prefix ${side}_clock
+    set target [expr {[string match *_channel_* $side] ? $::strip_channel_target : 0.0}]
+    lassign [::strip_offset $names slow] offset strip all
+    utl::info FLW 968 [format "%s clock: legalized, offset %.3f ns at slow, target %.3f ns" $side $offset $target]
+    set steps 0
+    while {$offset > $target + $::strip_window / 2 && $steps < 8} {
+      set delay [::strip_last_delay $prefix]
+      if {$delay eq ""} break
+      # The head takes the net in front of the delay buffer, and the buffer
+      # and its output net go
+      set head_input [[$block findInst ${prefix}_head] findITerm A]
+      set out_net [$head_input getNet]
+      set in_net [[$delay findITerm A] getNet]
+      set name [$delay getName]
+      $head_input disconnect
+      $head_input connect $in_net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $out_net
+      incr steps
+      incr changes
+      lassign [::strip_offset $names slow] offset strip all
+      utl::info FLW 969 [format "%s clock: %s taken out, offset %.3f ns at slow" $side $name $offset]
+    }
+    set head_box [[$block findInst ${prefix}_head] getBBox]
+    while {$offset < $target - $::strip_window / 2 && $steps < 8} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins ${prefix}_head/A] \
+        -location [list [expr {double([$head_box xMin]) / $dbu + 6}] [expr {double([$head_box yMin]) / $dbu}]] \
+        -buffer_name ${prefix}_delay_late_$steps
+      incr steps
+      incr changes
+      lassign [::strip_offset $names slow] offset strip all
+      utl::info FLW 969 [format "%s clock: delay buffer added, offset %.3f ns at slow" $side $offset]
+    }
+  }
+  return $changes
 }
