@@ -177,10 +177,11 @@ check-ir:
 # The flow runs to the hand-off views, then signoff judges the block and the
 # project's own checks cover what it does not measure.
 .PHONY: signoff signoff-checks
+# Every check runs even after one fails (-k); the target then fails.
 signoff-checks: final
-	$(MAKE) check-model check-xcheck check-floorplan check-floorplan-fails
-	$(MAKE) check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails
-	$(MAKE) check-abstract check-abstract-fails handoff-readback handoff-readback-fails
+	$(MAKE) -k check-model check-xcheck check-floorplan check-floorplan-fails \
+	  check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails \
+	  check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
 # make signoff SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=

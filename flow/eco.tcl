@@ -162,16 +162,25 @@ proc ::eco_input_pins {net} {
 # Each driver of a remaining miss takes the next drive strength of its kind
 # (sg13g2_sdfrbpq_1 allows 0.3 pF, sg13g2_sdfrbpq_2 0.6 pF); a macro output
 # pin gets a buffer beside it instead.
+# A standard-cell driver within 10% of its limit is taken too: the ECO's own
+# route then runs its nets again, and in run F of the third closure round
+# two flip-flops that had passed (u_dwell.u_dwell_a1.dout_q[40] and [33],
+# each driving a 430 um net) came out at 0.325 and 0.312 pF against 0.30 pF
+# in sign-off, after an upsized load on the same net was routed again.
+set ::eco_limit_margin 0.10
 proc ::eco_limit_drivers {} {
   set file $::env(REPORTS_DIR)/5_4_eco_repair_limits.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 > $file
   set handle [open $file]
   set text [read $handle]
   close $handle
   set block [ord::get_db_block]
   set db [ord::get_db]
   set drivers [dict create]
-  foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+  set near 0
+  foreach {line name limit value status} [regexp -all -line -inline {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \((VIOLATED|MET)\)$} $text] {
+    set violated [expr {$status eq "VIOLATED"}]
+    if {!$violated && $value <= (1.0 - $::eco_limit_margin) * $limit} continue
     set slash [string last / $name]
     set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
     if {$inst eq "NULL"} {
@@ -193,8 +202,15 @@ proc ::eco_limit_drivers {} {
       }
       if {$iterm eq ""} continue
     }
+    # Near misses count only at standard cells: a macro output would take a
+    # buffer on its read path
+    if {!$violated && [[[$iterm getInst] getMaster] isBlock]} continue
+    if {!$violated && ![dict exists $drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+      incr near
+    }
     dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
   }
+  utl::info FLW 949 "eco: [dict size $drivers] drivers of limit misses, $near of them within [expr {round(100 * $::eco_limit_margin)}]% of the limit only"
   set upsized 0
   set buffered 0
   dict for {name iterm} $drivers {

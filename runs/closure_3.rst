@@ -1,0 +1,168 @@
+Closure, third round
+====================
+
+The second round (``closure_2.rst``) ended in SIGNOFF PASS on the final
+database of run D (flow of commit e96e937), with two items open: the
+project's clock report, which holds core_clk port registers to 0.3 ns of the
+register mean and failed at slow (12 registers, ``u_bist.bist_dout[8]`` the
+farthest at 0.347 ns), and a ``make signoff`` from a clean checkout. This
+record follows both. Every run here restarts at the tree stage from the
+placement of the second round, whose inputs are unchanged; the flow stages
+run on 8 threads.
+
+Cause of the clock report miss
+------------------------------
+
+``scripts/clock_branches.tcl`` (``make clock-branches``) reports each core_clk
+branch's arrivals against the mean of all 5,138 core_clk registers: on the
+tree stage's database with placement estimates, as the tree stage balances
+it, and on the final database with its SPEF. For run D:
+
+.. code-block:: text
+
+   clock branches: /var/cache/dbs-old/4_cts.odb on placement estimates
+   clock branches: 5138 core_clk registers, mean 2.230 ns at slow and 1.107 ns at fast
+   branch           registers slow mean  earliest    latest fast mean  earliest    latest
+   east                   188    +0.139    +0.121    +0.150    +0.022    +0.006    +0.032
+   east_channel_0         395    +0.056    +0.022    +0.088    -0.078    -0.116    -0.050
+   east_channel_2         260    +0.070    +0.031    +0.085    -0.028    -0.066    -0.011
+   tree                  3843    -0.037    -0.314    +0.663    +0.010    -0.119    +0.378
+   west                    98    +0.202    +0.196    +0.208    +0.062    +0.058    +0.066
+   west_channel_0         237    +0.166    +0.150    +0.184    -0.034    -0.049    -0.016
+   west_channel_2         117    +0.138    +0.122    +0.156    -0.010    -0.021    +0.001
+
+   clock branches: /var/cache/dbs-old/6_final.odb on /var/cache/dbs-old/6_final.spef
+   clock branches: 5138 core_clk registers, mean 2.091 ns at slow and 0.935 ns at fast
+   branch           registers slow mean  earliest    latest fast mean  earliest    latest
+   east                   188    +0.100    +0.087    +0.113    -0.011    -0.020    -0.001
+   east_channel_0         395    +0.194    +0.179    +0.215    +0.020    +0.006    +0.035
+   east_channel_2         260    +0.165    +0.153    +0.174    +0.022    +0.014    +0.029
+   tree                  3843    -0.065    -0.338    +0.614    -0.008    -0.129    +0.308
+   west                    98    +0.104    +0.098    +0.109    -0.006    -0.009    -0.004
+   west_channel_0         237    +0.337    +0.327    +0.350    +0.077    +0.070    +0.086
+   west_channel_2         117    +0.196    +0.182    +0.216    +0.027    +0.017    +0.038
+
+(The databases of run D were copied to a scratch folder before the next tree
+overwrote them.) Two effects show:
+
+- Between the tree and the routed block, the column channels' branches move
+  0.06 to 0.17 ns later against the mean at slow, while the edge strips move
+  0.04 to 0.10 ns earlier. The BIST read-back registers sit in the
+  west_channel_0 branch, which moved the most.
+- Already at the end of the tree stage every branch lies 0.06 to 0.20 ns
+  after the mean, although ``strip_clock.tcl`` had balanced each to within
+  0.05 ns (its closing lines, ``FLW-0965``, read -0.011 ns for
+  west_channel_0 and +0.029 ns for the west strip). The second cause was
+  found in run E, below.
+
+No setup path between a channel register and a register off its branch had
+less than 0.6 ns of slack at slow on run D's final database, and the closest
+hold path from a channel register to one off its branch had 0.221 ns at
+fast, so moving the channels earlier by up to 0.2 ns costs no met path.
+(Measured in a scratch STA session on ``6_final.spef``; not committed.)
+
+Run E: channel branches balanced before the mean
+------------------------------------------------
+
+Commit 3a64944 balances each channel branch to 0.15 ns before the register
+mean (``::strip_channel_target``) within the same 0.10 ns window; the strips
+keep a target of 0. The channels took 6, 3, 6 and 3 delay buffers instead of
+8, 5, 8 and 5. The routed block's channels landed within 0.07 ns of the
+mean, but the clock report failed again, on the west strip:
+
+.. code-block:: text
+
+   FAIL  core_clk slow port registers within 0.300 ns of the mean arrival (63 outside, worst 0.325 at u_ingest.skid_data_q[5]$_DFFE_PN0P_/CLK)
+   PASS  core_clk fast port registers within 0.300 ns of the mean arrival (0 outside, worst 0.137 at u_ingest.skid_data_q[5]$_DFFE_PN0P_/CLK)
+
+   clock branches: build/flow/results/ihp-sg13g2/dbs/base/6_final.odb on build/flow/results/ihp-sg13g2/dbs/base/6_final.spef
+   clock branches: 5138 core_clk registers, mean 2.045 ns at slow and 0.923 ns at fast
+   branch           registers slow mean  earliest    latest fast mean  earliest    latest
+   east                   188    +0.073    +0.060    +0.090    -0.031    -0.041    -0.018
+   east_channel_0         395    +0.020    +0.003    +0.042    -0.063    -0.079    -0.046
+   east_channel_2         260    -0.004    -0.017    +0.002    -0.060    -0.069    -0.054
+   tree                  3909    -0.010    -0.285    +0.661    +0.016    -0.104    +0.329
+   west                    32    +0.418    +0.413    +0.423    +0.167    +0.161    +0.172
+   west_channel_0         237    +0.060    +0.048    +0.073    -0.043    -0.050    -0.033
+   west_channel_2         117    -0.068    -0.079    -0.053    -0.094    -0.102    -0.086
+
+From the tree stage's log of run E:
+
+.. code-block:: text
+
+   [INFO FLW-0965] west clock: strip 2.214 ns, registers 2.148 ns, offset 0.066 ns at slow
+   [INFO FLW-0971] port clock: u_ingest.sample_data_q[3]$_DFFE_PN0P_/CLK 0.272 ns after the mean, moved to west_clock_strip_net (0.030 ns)
+   [INFO FLW-0972] port clock: 68 port registers moved up their branch
+   [INFO FLW-0967] clock leaves: 70 registers given a buffer of their own
+
+The west strip read +0.066 ns at the end of ``strip_clock.tcl`` and +0.27 ns
+when ``port_clock.tcl`` measured it. Between the two, only
+``ctrl_clock.tcl`` (which touches ctrl_clk alone) and a legalization ran.
+Each branch's delay buffers go in at one point beside its head, 32 of them
+for the six branches together with the 15 of ctrl_clk; legalizing spreads
+them, and every link of a delay chain gains wire. In run D's tree the eight
+delay buffers of west_channel_0 each took 0.109 to 0.156 ns, against about
+0.09 ns a step while they were being added. With the channels earlier, the
+register mean fell by about 0.05 ns, the west strip's port registers
+crossed ``port_clock.tcl``'s 0.25 ns, and 66 of them moved onto the strip
+net, each with a leaf buffer of its own (``clock_leaves.tcl``). The extra
+load on the strip net made the 32 registers left on the strip's leaves
+0.42 ns late at slow after routing.
+
+Run E's other figures, for the record (``6_final_timing.txt``, flow
+parasitics): setup +0.517 ns at slow, hold +0.131 ns at slow and +0.060 ns
+at fast, SRAM clock advance 0.700 to 0.819 ns at slow, write-path setup into
+the macros +1.073 ns at slow.
+
+Run F: every branch balanced again after legalization
+-----------------------------------------------------
+
+Commit 1bccd74 adds ``::strip_rebalance`` to ``strip_clock.tcl``: after the
+legalization that follows ``ctrl_clock.tcl``, the tree stage measures every
+branch again and takes out the delay buffer in front of its head while the
+branch is later than its window, or adds one while it is earlier, then
+legalizes again. From the tree stage's log:
+
+.. code-block:: text
+
+   [INFO FLW-0968] west clock: legalized, offset 0.276 ns at slow, target 0.000 ns
+   [INFO FLW-0969] west clock: west_clock_delay_616012 taken out, offset 0.166 ns at slow
+   [INFO FLW-0969] west clock: west_clock_delay_516011 taken out, offset 0.039 ns at slow
+   [INFO FLW-0968] east clock: legalized, offset 0.150 ns at slow, target 0.000 ns
+   [INFO FLW-0969] east clock: east_clock_delay_616019 taken out, offset 0.056 ns at slow
+   [INFO FLW-0969] east clock: east_clock_delay_516018 taken out, offset -0.047 ns at slow
+   [INFO FLW-0968] west_channel_0 clock: legalized, offset -0.072 ns at slow, target -0.150 ns
+   [INFO FLW-0969] west_channel_0 clock: west_channel_0_clock_delay_516025 taken out, offset -0.166 ns at slow
+   [INFO FLW-0968] west_channel_2 clock: legalized, offset -0.079 ns at slow, target -0.150 ns
+   [INFO FLW-0969] west_channel_2 clock: west_channel_2_clock_delay_216028 taken out, offset -0.194 ns at slow
+   [INFO FLW-0968] east_channel_0 clock: legalized, offset -0.103 ns at slow, target -0.150 ns
+   [INFO FLW-0968] east_channel_2 clock: legalized, offset -0.087 ns at slow, target -0.150 ns
+   [INFO FLW-0969] east_channel_2 clock: east_channel_2_clock_delay_216037 taken out, offset -0.210 ns at slow
+   [INFO FLW-0969] east_channel_2 clock: delay buffer added, offset -0.118 ns at slow
+   [INFO FLW-0972] port clock: 2 port registers moved up their branch
+   [INFO FLW-0967] clock leaves: 4 registers given a buffer of their own
+
+A delay step after legalization is 0.09 to 0.13 ns, wider than the 0.10 ns
+window, so east_channel_2 took one buffer out and one back in. The tree
+stage's branch table (placement estimates):
+
+.. code-block:: text
+
+   clock branches: 5138 core_clk registers, mean 2.159 ns at slow and 1.077 ns at fast
+   branch           registers slow mean  earliest    latest fast mean  earliest    latest
+   east                   188    -0.041    -0.059    -0.030    -0.060    -0.076    -0.050
+   east_channel_0         395    -0.090    -0.124    -0.059    -0.140    -0.178    -0.113
+   east_channel_2         260    -0.124    -0.163    -0.109    -0.109    -0.147    -0.092
+   tree                  3843    +0.033    -0.244    +0.733    +0.039    -0.090    +0.410
+   west                    98    +0.057    +0.051    +0.063    -0.000    -0.004    +0.003
+   west_channel_0         237    -0.154    -0.170    -0.136    -0.166    -0.182    -0.149
+   west_channel_2         117    -0.177    -0.194    -0.159    -0.141    -0.152    -0.130
+
+and its timing summary (``4_cts_clock.txt``):
+
+.. code-block:: text
+
+   cts: slow setup WNS 0.181 TNS 0.000, hold WNS 0.145 TNS 0.000, blend_loop setup 0.952 hold 0.477 ns
+   cts: fast setup WNS 2.621 TNS 0.000, hold WNS -0.015 TNS -0.021, blend_loop setup 5.308 hold 0.152 ns
+   cts: slow core_clk latency 1.915 mean 2.159 to 2.892 ns over 5138 registers, skew 0.978 ns
+   cts: slow SRAM clock pins 1.542 to 1.563 ns, advance 0.596 ns (latest pin) to 0.617 ns (earliest)
