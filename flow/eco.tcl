@@ -162,11 +162,11 @@ proc ::eco_input_pins {net} {
 # Each driver of a remaining miss takes the next drive strength of its kind
 # (sg13g2_sdfrbpq_1 allows 0.3 pF, sg13g2_sdfrbpq_2 0.6 pF); a macro output
 # pin gets a buffer beside it instead.
-# A standard-cell driver within 10% of its limit is taken too: the ECO's own
-# route then runs its nets again, and in run F of the third closure round
-# two flip-flops that had passed (u_dwell.u_dwell_a1.dout_q[40] and [33],
-# each driving a 430 um net) came out at 0.325 and 0.312 pF against 0.30 pF
-# in sign-off, after an upsized load on the same net was routed again.
+# A standard-cell driver within 10% of its limit is taken too, since the
+# ECO's own route changes wires: in run F of the third closure round two
+# flip-flops that were not misses before that route
+# (u_dwell.u_dwell_a1.dout_q[40] and [33], each driving a 430 um net) came
+# out at 0.325 and 0.312 pF against 0.30 pF in sign-off.
 set ::eco_limit_margin 0.10
 proc ::eco_limit_drivers {} {
   set file $::env(REPORTS_DIR)/5_4_eco_repair_limits.rpt

@@ -166,3 +166,67 @@ and its timing summary (``4_cts_clock.txt``):
    cts: fast setup WNS 2.621 TNS 0.000, hold WNS -0.015 TNS -0.021, blend_loop setup 5.308 hold 0.152 ns
    cts: slow core_clk latency 1.915 mean 2.159 to 2.892 ns over 5138 registers, skew 0.978 ns
    cts: slow SRAM clock pins 1.542 to 1.563 ns, advance 0.596 ns (latest pin) to 0.617 ns (earliest)
+
+Its routed block met the clock report (``make check-clocks`` on the final
+database):
+
+.. code-block:: text
+
+   PASS  core_clk slow port registers within 0.300 ns of the mean arrival (0 outside, worst 0.244 at u_fft.u_stage3.line_im[17]$_DFF_PN0_/CLK)
+   PASS  core_clk fast port registers within 0.300 ns of the mean arrival (0 outside, worst 0.102 at u_map_tiles.m_axis_tdata[15]$_DFFE_PN0P_/CLK)
+   core_clk  slow       5138     1.702     1.987     2.658     0.955       407     0.244     0.300
+   core_clk  fast       5138     0.752     0.869     1.183     0.431       407     0.102     0.300
+
+but ``signoff run signoff/dbs.toml --only electrical,clocks,slack`` on it
+failed on two capacitance pins (slack and clocks passed):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 97 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_dwell.u_dwell_a1.dout_q[40]$_DFF_PN0_/Q 324.5 fF (at most 300), u_dwell.u_dwell_a1.dout_q[33]$_DFF_PN0_/Q 312.3 fF (at most 300)
+
+Each of the two flip-flops drives a net of about 430 um to a wire buffer
+(``wire18970``, ``wire18976``). Neither driver was among the misses that
+the ECO read after its repairs (``5_4_eco_repair_limits.rpt``, 12 pins), so
+the ECO did not upsize them; both were over the limit in its extraction
+after its own route (``5_5_eco_accept.txt``: 25 limit pins before the ECO,
+2 after), and the acceptance rule passed the result on, since it was still
+better than the database without the ECO. On the first net a load,
+``u_dwell.u_dwell_a1.dout_q[44]``, is now ``sg13g2_sdfrbpq_2``; whether the
+ECO upsized it and so routed the net again was not traced, nor why the
+second net grew.
+
+Run F's other figures (``6_final_timing.txt``, flow parasitics): setup
++0.529 ns at slow, hold +0.180 ns at slow and +0.059 ns at fast, blend loop
++1.015 ns, SRAM clock advance 0.583 to 0.715 ns at slow, write-path setup
+into the macros +1.256 ns at slow, utilization 59.8%.
+
+Commit 92a586f makes ``flow/eco.tcl`` upsize every standard-cell driver
+within 10% of its slew or capacitance limit as well as those over it
+(``::eco_limit_margin``); a macro output near its limit is left, since a
+buffer there would sit on the read path. On run F's final database at
+nominal extraction, the 10% rule selects exactly these two drivers.
+
+A clean checkout of the release flow
+------------------------------------
+
+Beside these runs, a clean clone of commit 0375aec (the flow of commit
+e96e937, release 1.0, plus ``SIGNOFF_FLAGS`` in the Makefile) in a scratch
+folder with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``
+once. It took 9,156 s of wall time, while two tree-to-route runs and a CI
+run shared the machine. The clone had no lock folder beside it, so the
+``lock`` check was not applicable there; the closure runs above compare the
+lock.
+
+- Its final SPEF equals run D's except for the header lines, so the flow
+  rebuilt run D's database from committed files.
+- ``signoff run``: SIGNOFF PASS, 29 passed; not applicable: lock, frozen,
+  levels, faults, record. ``rebuilt`` passed 4 of 4 (the views it built equal
+  the committed ones), DRC with the extra rule sets passed in 2,196 s, and
+  the ``runs/signoff.csv`` that it wrote equals the committed one.
+- The project's own checks then failed, on the clock report only, with run
+  D's figures (12 port registers outside 0.3 ns, worst
+  ``u_bist.bist_dout[8]`` at 0.347 ns). That recipe stopped at its first
+  failing sub-make, so the abstract and read-back checks did not run.
+  ``signoff-checks`` now runs every check with ``make -k`` and fails at the
+  end.
