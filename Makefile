@@ -163,8 +163,8 @@ check-clocks-fails:
 # Clock arrival by branch, on the tree stage's placement estimates and on the
 # final database's parasitics, to show how far each branch drifts
 clock-branches:
-	CLOCK_DATABASE=$(RESULTS)/4_cts.odb $(OPENROAD) scripts/clock_branches.tcl
-	CLOCK_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/clock_branches.tcl
+	CLOCK_STAGE=4_cts.odb $(OPENROAD) scripts/clock_branches.tcl
+	CLOCK_STAGE=6_final.odb $(OPENROAD) scripts/clock_branches.tcl
 
 power-sources:
 	$(OPENROAD) scripts/power_sources.tcl

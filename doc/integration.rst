@@ -7,10 +7,12 @@ time it. Ports and registers are in :doc:`interface`, the function in
 :doc:`specification`.
 
 Unless a figure names another source, it comes from the final database of
-commit e96e937's flow: the routed database with the ECO that the flow
-accepted (run record *Closure, second round*). The whole sign-off run
-of that database (``signoff run signoff/dbs.toml --record``) passed every
-check: SIGNOFF PASS.
+commit 92a586f's flow, with the views of commit d680d78: the routed database
+with the ECO that the flow accepted (run G in the run record *Closure, third
+round*). The whole sign-off run of that database (``signoff run
+signoff/dbs.toml --record``) passed every check: SIGNOFF PASS. Release 1.0
+(commit 994885f) is the earlier database of commit e96e937's flow; its
+figures are in the run record *Closure, second round*.
 
 Views
 -----
@@ -70,7 +72,7 @@ capacitance by 1.12 and 0.88 through the SPEF capacitance unit, and leave the
 resistance unchanged. Note that the flow's own ``6_final.spef`` is written
 before the renaming and must not be used, because a net whose cell is renamed
 then loses its annotation. Four clock buffer nets lost theirs on the routed
-database of commit fcbc2be. The final database of commit e96e937's flow
+database of commit fcbc2be. The final database of commit 92a586f's flow
 needed no renaming.
 
 The constraint files are the block's constraints as OpenSTA reads them on
@@ -94,8 +96,8 @@ must allow for it:
 * The 5% derate. ``write_timing_model`` ignores ``set_timing_derate``, so the
   arcs are nominal. Derate the clock-to-output arcs as you derate any cell.
   The setup and hold constraints at the inputs cannot be derated this way.
-  They are optimistic by up to 0.31 ns at slow and 0.10 ns at fast on the
-  final database of commit e96e937's flow (see `Read-back of the views`_).
+  They are optimistic by up to 0.32 ns at slow and 0.11 ns at fast on the
+  final database of commit 92a586f's flow (see `Read-back of the views`_).
 * The dependence of the input constraints on the input and clock slew. They
   are single values, taken with the ``sg13g2_buf_4`` driver of the block's
   constraints at each data input and an ideal edge at each clock pin.
@@ -196,7 +198,7 @@ are clocked that much later than the block's clock pin. The mean below counts
 from the clock edge at the pin, with the ``sg13g2_buf_4`` driver of the
 constraints ahead of it. The spread is the largest distance of a port
 register from the mean. The figures come from the ``clocks`` check of the
-whole sign-off run of the final database of commit e96e937's flow.
+whole sign-off run of the final database of commit 92a586f's flow.
 
 .. list-table::
    :header-rows: 1
@@ -208,26 +210,26 @@ whole sign-off run of the final database of commit e96e937's flow.
      - Port registers
    * - ``core_clk``
      - slow
-     - 2.145
-     - 0.375
+     - 2.036
+     - 0.249
      - 407
    * - ``core_clk``
      - fast
-     - 0.935
-     - 0.110
+     - 0.871
+     - 0.097
      - 407
    * - ``ctrl_clk``
      - slow
-     - 2.339
-     - 0.008
+     - 2.348
+     - 0.011
      - 63
    * - ``ctrl_clk``
      - fast
-     - 0.962
-     - 0.010
+     - 0.964
+     - 0.009
      - 63
 
-The timing models of the final database of commit e96e937's flow give the insertion
+The timing models of the final database of commit 92a586f's flow give the insertion
 delay of the rising edge from an ideal edge at the clock pin over all sinks,
 the SRAM clock pins included.
 
@@ -240,26 +242,28 @@ the SRAM clock pins included.
      - ``max_clock_tree_path`` (ns)
    * - ``core_clk``
      - slow
-     - 0.964
-     - 2.467
+     - 1.003
+     - 2.383
    * - ``core_clk``
      - fast
-     - 0.406
-     - 1.155
+     - 0.432
+     - 1.087
    * - ``ctrl_clk``
      - slow
-     - 2.287
-     - 2.303
+     - 2.297
+     - 2.323
    * - ``ctrl_clk``
      - fast
-     - 0.942
-     - 0.959
+     - 0.945
+     - 0.961
 
 The minimum of ``core_clk`` is the SRAM clock branch, which clocks the macros
 before the registers by design. The final stage's report
-(``6_final_timing.txt``) of the database of commit e96e937's flow puts the
-macro clock pins 0.770 to 0.861 ns ahead of the mean register arrival at slow
-and 0.367 to 0.434 ns at fast.
+(``6_final_timing.txt``) of the database of commit 92a586f's flow puts the
+macro clock pins 0.583 to 0.714 ns ahead of the mean register arrival at slow
+and 0.238 to 0.323 ns at fast. That is below the specification's 0.7 to 1.0
+ns at slow at 10 of the 12 pins (open in the README); the macro input hold
+is met with +0.178 ns at fast.
 
 Supply
 ------
@@ -275,7 +279,7 @@ That gives 341 feed points on each rail. ``scripts/power_sources.tcl`` writes
 them from the placed database into ``signoff/dbs.power.toml``.
 
 On these feed points the whole sign-off run of the final database of commit
-e96e937's flow measured a static drop of 0.14% on VDD and 0.15% on VSS at
+92a586f's flow measured a static drop of 0.14% on VDD and 0.15% on VSS at
 the typical corner, against
 the specification's limit of 3% per rail. A sparser chip grid raises the block's
 drop. Your own drop down to the crossings adds to the block's, so the 3% is
@@ -351,8 +355,8 @@ release it.
 With a read latency of three rising edges, the read-back path from the dwell
 column to ``bist_dout`` missed setup by 1.569 ns at slow in the first whole
 sign-off run. The fourth edge is a register beside each macro column on that
-path. In the whole sign-off run of the database of commit e96e937's flow
-every path meets setup at every corner (worst +0.155 ns at slow, on another
+path. In the whole sign-off run of the database of commit 92a586f's flow
+every path meets setup at every corner (worst +0.265 ns at slow, on another
 path).
 
 Scan test
@@ -381,14 +385,14 @@ are held low.
      - 295
 
 The chains hold all 5,433 flip-flops. The lengths come from the scan shift
-simulation (``make check-scan``) on the final database of commit e96e937's
+simulation (``make check-scan``) on the final database of commit 92a586f's
 flow.
 Shift at up to 20 MHz, as ``dbs_shift.sdc`` gives: both clocks at 50 ns with
 rising edges aligned, ``test_mode`` and ``scan_en`` at 1, and 20 ns input and
 output budgets on every port against its clock (the scan ports against
 both). Uncertainty and derate are those of the functional mode. Its worst hold
-slack in the whole sign-off run of the database of commit e96e937's flow was
-+0.038 ns at slow and +0.051 ns at fast, so keep the skew between your scan
+slack in the whole sign-off run of the database of commit 92a586f's flow was
++0.163 ns at slow and +0.052 ns at fast, so keep the skew between your scan
 launch and the block's clock pins small.
 
 Read-back of the views
@@ -413,7 +417,7 @@ handoff-readback-fails`` shows the comparison failing on a slow model whose
 setup constraint at ``s_axis_tdata[0]`` was lengthened by 1 ns.
 
 The differences below are the views' slack less the block's own, from the
-final database of commit e96e937's flow (``make handoff-readback``). A
+final database of commit 92a586f's flow (``make handoff-readback``). A
 positive difference means that the views are optimistic.
 
 .. list-table::
@@ -427,49 +431,49 @@ positive difference means that the views are optimistic.
    * - slow
      - setup at inputs
      - 237
-     - -0.078 (``bist_din[37]``)
-     - +0.152 (``scan_in[9]``)
+     - -0.082 (``bist_din[52]``)
+     - +0.173 (``scan_in[15]``)
    * - slow
      - hold at inputs
      - 237
-     - +0.153 (``bist_din[61]``)
-     - +0.303 (``scan_in[14]``)
+     - +0.169 (``s_axil_bready``)
+     - +0.315 (``scan_in[9]``)
    * - slow
      - setup at outputs
      - 179
-     - -0.030 (``scan_out[15]``)
-     - +0.079 (``scan_out[1]``)
+     - -0.032 (``scan_out[15]``)
+     - +0.108 (``scan_out[14]``)
    * - slow
      - hold at outputs
      - 179
-     - -0.073 (``scan_out[14]``)
-     - +0.027 (``scan_out[15]``)
+     - -0.099 (``scan_out[0]``)
+     - +0.028 (``scan_out[15]``)
    * - fast
      - setup at inputs
      - 237
-     - +0.006 (``bist_din[37]``)
-     - +0.095 (``s_axis_tvalid``)
+     - +0.001 (``bist_din[52]``)
+     - +0.076 (``scan_in[15]``)
    * - fast
      - hold at inputs
      - 237
-     - +0.041 (``bist_din[61]``)
-     - +0.090 (``scan_in[9]``)
+     - +0.055 (``bist_din[61]``)
+     - +0.104 (``scan_in[9]``)
    * - fast
      - setup at outputs
      - 179
-     - -0.026 (``m_axis_tdata[15]``)
-     - -0.008 (``scan_out[1]``)
+     - -0.016 (``scan_out[15]``)
+     - +0.013 (``scan_out[1]``)
    * - fast
      - hold at outputs
      - 179
-     - +0.007 (``scan_out[0]``)
-     - +0.022 (``m_axis_tdata[15]``)
+     - -0.012 (``scan_out[0]``)
+     - +0.016 (``scan_out[15]``)
 
-The outputs agree within 0.08 ns, because their clock-to-output arcs are
+The outputs agree within 0.11 ns, because their clock-to-output arcs are
 derated in the wrapper as in the block. The inputs are optimistic, most of
 all for hold, because their constraints carry no derate. The largest hold
 differences are at the scan inputs, whose paths carry long hold delay chains.
-Keep a hold slack of at least 0.31 ns at slow and 0.09 ns at fast at the
+Keep a hold slack of at least 0.32 ns at slow and 0.11 ns at fast at the
 block's inputs when you time with the models, or time those inputs flat with
 the netlist and the parasitics. The 34 ports without a timed path (both
 clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11 constant
@@ -479,4 +483,4 @@ Note that the block's own setup slack at ``scan_in[1]``, from the
 ``ctrl_clk`` budget of that port into a ``core_clk`` scan flip-flop, was
 -0.283 ns at slow on the routed database of commit fcbc2be, and the same path
 failed in the first whole sign-off run. On the final database of commit
-e96e937's flow it is +1.099 ns at slow, and the views show +1.179 ns there.
+92a586f's flow it is +0.965 ns at slow, and the views show +0.989 ns there.

@@ -43,7 +43,9 @@ it, and on the final database with its SPEF. For run D:
    west_channel_2         117    +0.196    +0.182    +0.216    +0.027    +0.017    +0.038
 
 (The databases of run D were copied to a scratch folder before the next tree
-overwrote them.) Two effects show:
+overwrote them; the script then took a database path in ``CLOCK_DATABASE``,
+and now reads a stage database of the results folder named in
+``CLOCK_STAGE``.) Two effects show:
 
 - Between the tree and the routed block, the column channels' branches move
   0.06 to 0.17 ns later against the mean at slow, while the edge strips move
@@ -230,3 +232,163 @@ lock.
   failing sub-make, so the abstract and read-back checks did not run.
   ``signoff-checks`` now runs every check with ``make -k`` and fails at the
   end.
+
+Run G: the ECO's limit margin
+-----------------------------
+
+Run G (commit 92a586f) restarted at the detailed route; the tree and global
+route of run F were kept. The ECO, from the route log:
+
+.. code-block:: text
+
+   [INFO FLW-0951] eco before: 25 slew, capacitance and fanout violations
+   [INFO FLW-0949] eco: 24 drivers of limit misses, 13 of them within 10% of the limit only
+   [INFO FLW-0948] eco: 22 drivers of limit misses upsized, 2 buffers added at macro outputs and at drivers with no larger size
+   [INFO FLW-0952] eco: 22 hold buffers, 0 in the blend loop
+   [INFO FLW-0953] eco: 24 new cells, 26 resized, 144 nets to route again
+
+and its acceptance (``5_5_eco_accept.txt``, extraction at the sign-off RC
+corners):
+
+.. code-block:: text
+
+   kept   slow setup WNS: 0.286 before, 0.281 after the ECO
+   kept   slow hold WNS: 0.027 before, 0.139 after the ECO
+   kept   fast setup WNS: 2.540 before, 2.540 after the ECO
+   kept   fast hold WNS: -0.029 before, 0.053 after the ECO
+   kept   slow core_clk skew: 0.969 before, 0.969 after the ECO
+   kept   limit violations: 25.000 before, 0.000 after the ECO
+   eco accept: the ECO result passes on
+
+The final stage's report (``6_final_timing.txt``, flow parasitics):
+
+.. code-block:: text
+
+   final: slow setup WNS 0.529 TNS 0.000, hold WNS 0.181 TNS 0.000, blend_loop setup 0.997 hold 0.490 ns
+   final: fast setup WNS 2.531 TNS 0.000, hold WNS 0.059 TNS 0.000, blend_loop setup 5.322 hold 0.169 ns
+   final: slow core_clk latency 1.702 mean 1.987 to 2.658 ns over 5138 registers, skew 0.956 ns
+   final: slow SRAM clock pins 1.273 to 1.404 ns, advance 0.583 ns (latest pin) to 0.714 ns (earliest)
+   final: slow crossing core_clk registers 1.913 ns, ctrl_clk registers 2.302 ns, difference -0.389 ns
+   final: slow macro read path setup 1.055, write path setup 1.237, macro input hold 0.478 ns
+   final: utilization 59.8% of the rows and macros (cells and macros 2089818 um2)
+
+Run G's branches after routing (``make clock-branches``, final database):
+
+.. code-block:: text
+
+   clock branches: build/flow/results/ihp-sg13g2/dbs/base/6_final.odb on build/flow/results/ihp-sg13g2/dbs/base/6_final.spef
+   clock branches: 5138 core_clk registers, mean 1.987 ns at slow and 0.869 ns at fast
+   branch           registers slow mean  earliest    latest fast mean  earliest    latest
+   east                   188    -0.014    -0.024    +0.001    -0.029    -0.037    -0.018
+   east_channel_0         395    +0.119    +0.104    +0.139    +0.017    +0.003    +0.031
+   east_channel_2         260    -0.025    -0.039    -0.013    -0.026    -0.035    -0.019
+   tree                  3843    -0.011    -0.285    +0.671    +0.004    -0.117    +0.312
+   west                    98    +0.039    +0.033    +0.042    -0.007    -0.011    -0.005
+   west_channel_0         237    +0.047    +0.037    +0.066    -0.006    -0.013    +0.007
+   west_channel_2         117    -0.097    -0.113    -0.077    -0.066    -0.075    -0.055
+
+Every branch's mean now lies within 0.12 ns of the register mean at slow,
+and every branch register within 0.14 ns. From the tree to the routed block
+the channels moved 0.08 to 0.21 ns later against the mean and the strips
+stayed within 0.03 ns of where the tree put them.
+
+Two figures moved the wrong way with the earlier channels and strips:
+
+- The SRAM clock advance at slow is now 0.583 to 0.714 ns, below the
+  specification's 0.7 to 1.0 ns at 10 of the 12 macro clock pins (the clock
+  report's own bounds, 0.5 to 1.2 ns, pass). ``sram_clock.tcl`` sets the
+  advance before the strips and channels are built; they then moved the
+  register mean about 0.1 ns earlier. The macro input hold (+0.178 ns at
+  fast) and the read and write paths (+1.055 and +1.237 ns at slow) are met.
+- The ctrl_clk registers now arrive 0.389 ns after the core_clk registers
+  that exchange data with them at slow (0.199 ns at the end of the tree
+  stage of runs F and G, 0.095 ns in run E's). ``ctrl_clock.tcl`` balances
+  ctrl_clk before the branches are balanced again. The paths between the
+  two clocks meet setup and hold in sign-off.
+
+Both are listed as open in the README.
+
+The views were rebuilt from run G's final database (``make views``): both
+Liberty models changed, the LEF and the pin order did not (commit d680d78).
+After run G, a comment in ``flow/eco.tcl`` was corrected (code unchanged),
+so the build folder's route stage ran the script before that edit.
+
+Whole sign-off run of run G
+---------------------------
+
+``signoff run signoff/dbs.toml --record -j 6`` on run G's final database,
+with the views of commit d680d78, while the clean checkout below ran beside
+it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  bench        15 of 15 items passed, 28 s
+   PASS  crossings    4 of 4 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  placement    3 of 3 items passed, 118 s
+   PASS  antenna      1 of 1 items passed, 152 s
+   PASS  electrical   19 of 19 items passed, 160 s
+   PASS  parasitics   3 of 3 items passed, 161 s
+   PASS  slack        42 of 42 items passed, 173 s
+   PASS  corners      12 of 12 items passed, 174 s
+   PASS  coverage     22 of 22 items passed, 175 s
+   PASS  grid         7 of 7 items passed, 211 s
+   PASS  exceptions   3 of 3 items passed, 386 s
+   PASS  clocks       16 of 16 items passed, 386 s
+   PASS  constrained  19 of 19 items passed, 386 s
+   PASS  sdc          21 of 21 items passed, 392 s
+   PASS  macros       11 of 11 items passed, 449 s
+   PASS  routing      6 of 6 items passed, 475 s
+   PASS  power        4 of 4 items passed, 514 s
+   PASS  ir           2 of 2 items passed, 771 s
+   PASS  rtl          7 of 7 items passed, 790 s
+   PASS  lvs          11 of 11 items passed, 792 s
+   PASS  gatesim      22 of 22 items passed, 792 s
+   PASS  mutants      2 of 2 items passed, 1023 s
+   PASS  drc          3 of 3 items passed, 2035 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dbs: 30 passed; not applicable: frozen, levels, faults, record
+
+From its reports: setup +0.265 ns at slow, +1.856 ns at typical and +2.549
+ns at fast; hold +0.163, +0.104 and +0.052 ns; the same hold in shift, whose
+setup is +23.700 ns at slow; blend loop +0.772 ns at slow. Port registers
+(``clocks``): core_clk 0.249 ns from its port-register mean of 2.036 ns at
+slow and 0.097 ns from 0.871 ns at fast; ctrl_clk 0.011 ns from 2.348 ns
+and 0.009 ns from 0.964 ns. Clock pin slew 64 ps at typical. IR drop 0.14%
+on VDD and 0.15% on VSS, power 99.05 mW. DRC ran 862 rules and found
+nothing; LVS compared 180,013 instances, 56,525 nets and 452 ports. The run
+wrote ``runs/signoff.csv``: against run D's record, setup rose from 0.155 to
+0.265 ns, hold from 0.037 to 0.052 ns, cell area from 885,683 to 886,808
+um2, and power fell from 99.07 to 99.05 mW.
+
+The project's own checks on the same database (``make -k`` over every
+check of ``signoff-checks``, with the earlier stages marked done), each with
+its run on a bad input, all of which failed as they should:
+
+.. code-block:: text
+
+   check floorplan: SUMMARY: PASS, 57 items
+   scan shift: 72 passed, 0 failed
+   PASS  blend loop worst slack 0.997 ns at the slow corner, at least 0 required
+   PASS  core_clk slow port registers within 0.300 ns of the mean arrival (0 outside, worst 0.244 at u_fft.u_stage3.line_im[17]$_DFF_PN0_/CLK)
+   PASS  core_clk fast port registers within 0.300 ns of the mean arrival (0 outside, worst 0.097 at u_fft.u_stage3.line_im[17]$_DFF_PN0_/CLK)
+   clock report: 23 passed, 0 failed
+   check abstract: 43 passed, 0 failed
+   PASS  slow hold at 237 inputs: views +0.169 ns (s_axil_bready) to +0.315 ns (scan_in[9]) from the block, tolerance 0.5 ns
+   PASS  slow setup at 237 inputs: views -0.082 ns (bist_din[52]) to +0.173 ns (scan_in[15]) from the block, tolerance 0.5 ns
+   PASS  slow setup at 179 outputs: views -0.032 ns (scan_out[15]) to +0.108 ns (scan_out[14]) from the block, tolerance 0.5 ns
+   PASS  fast hold at 237 inputs: views +0.055 ns (bist_din[61]) to +0.104 ns (scan_in[9]) from the block, tolerance 0.2 ns
+   PASS  fast setup at 237 inputs: views +0.001 ns (bist_din[52]) to +0.076 ns (scan_in[15]) from the block, tolerance 0.2 ns
+   PASS  fast setup at 179 outputs: views -0.016 ns (scan_out[15]) to +0.013 ns (scan_out[1]) from the block, tolerance 0.2 ns
+
+The timing models (``views/``) give the insertion delay of the rising edge
+over all sinks: core_clk 1.003 to 2.383 ns at slow and 0.432 to 1.087 ns at
+fast, ctrl_clk 2.297 to 2.323 ns and 0.945 to 0.961 ns.

@@ -210,3 +210,43 @@ files beside this table.
      - kit DRC clean (without the extra rule sets), LVS clean; SIGNOFF PASS
      - 885,683
      - ``closure_2.rst``
+   * - clean checkout of the release flow
+     - 0375aec (flow of e96e937)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder
+     - +0.155 (sign-off)
+     - 0 (sign-off)
+     - +0.038 at slow (sign-off)
+     - 0
+     - SIGNOFF PASS, final SPEF equal to run D's; the clock report failed (12 port registers over 0.3 ns)
+     - 885,683
+     - ``closure_3.rst``
+   * - third round, run E
+     - 3a64944
+     - channel branches balanced 0.15 ns before the mean; tree to final
+     - +0.517 (final report)
+     - 0 (final report)
+     - +0.060 (final report)
+     - 0
+     - not judged by sign-off; the clock report failed (63 port registers over 0.3 ns)
+     - 889,236
+     - ``closure_3.rst``
+   * - third round, run F
+     - 1bccd74
+     - every branch balanced again after legalization; tree to final
+     - +0.529 (final report)
+     - 0 (final report)
+     - +0.059 (final report)
+     - 0
+     - clock report passed; sign-off electrical failed on 2 capacitance pins
+     - 886,752
+     - ``closure_3.rst``
+   * - third round, run G and whole sign-off
+     - 92a586f (views d680d78)
+     - ECO limit margin; route to final, views, whole sign-off run
+     - +0.265 (sign-off)
+     - 0 (sign-off)
+     - +0.052 at fast (sign-off)
+     - 0
+     - 0 (router, sign-off routing); kit DRC clean, LVS clean; SIGNOFF PASS; clock report passed
+     - 886,808
+     - ``closure_3.rst``

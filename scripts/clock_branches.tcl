@@ -7,29 +7,19 @@
 # (6_final.odb) is timed on that SPEF; one without (4_cts.odb) on placement
 # estimates, as the tree stage balances it. Comparing the two shows how far
 # each branch drifts between the tree and the routed block.
-#   CLOCK_DATABASE  database to read (default the tree stage's 4_cts.odb)
+#   CLOCK_STAGE  database of the flow's results folder to read (default the
+#                tree stage's 4_cts.odb)
 
-set results build/flow/results/ihp-sg13g2/dbs/base
-set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "$results/4_cts.odb"}]
+set ::stage_database [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts.odb"}]
+set database build/flow/results/ihp-sg13g2/dbs/base/$::stage_database
 if {![file exists $database]} {
   puts "FAIL  clock branches: database '$database' does not exist"
   exit 1
 }
-
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach cell {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty -corner slow $sram/${cell}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram/${cell}_fast_1p32V_m55C.lib
-}
-read_db $database
+source [file dirname [info script]]/load_stage.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef

@@ -13,69 +13,82 @@ SRAM macros.
 ## Targets and results
 
 The figures come from the whole sign-off run `signoff run signoff/dbs.toml
---record -j 12` on the final database of the flow of commit e96e937 (clock
-branches for the column channels, ECO in the detailed-route session, result
-accepted), and from the project's own checks on the same database (run
-record `runs/closure_2.rst`). The database was built stage by stage in one
-session from an empty build folder, not from a clean checkout. That run ends
-in SIGNOFF PASS: 30 checks passed; frozen, levels, faults and record were not applicable (1,903 s on 12 jobs). The release run of the same database is recorded under Status.
+--record -j 6` on the final database of run G, the flow of commit 92a586f
+(the third closure round: clock branches balanced again after legalization,
+channel branches set before the register mean, and an ECO limit margin),
+with the views of commit d680d78, and from the project's own checks on the
+same database (run record `runs/closure_3.rst`). The database was built in
+the build folder, restarting at the tree stage from the unchanged placement;
+a `make signoff` from a clean checkout of d680d78 is recorded under Status.
+The run ends in SIGNOFF PASS: 30 checks passed; frozen, levels, faults and
+record were not applicable (2,043 s on 6 jobs, beside another run).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Setup, func, at slow (1.08 V, 125 C), 8.695 ns, 5% OCV, 0.26 ns uncertainty | slack at least 0 | +0.155 ns; typical +1.924 ns, fast +2.608 ns | closed |
-| Hold, func, at slow, typical and fast | slack at least 0 | +0.038, +0.063 and +0.051 ns | closed |
-| Shift mode, 20 MHz | slack at least 0 | setup +23.618 ns at slow; hold +0.038, +0.063 and +0.051 ns | closed |
-| Blend loop (`blend_loop` group) at slow | positive slack | +0.924 ns in sign-off, +1.131 ns in `make check-blend-loop`; no hold delay inside the loop | closed |
+| Setup, func, at slow (1.08 V, 125 C), 8.695 ns, 5% OCV, 0.26 ns uncertainty | slack at least 0 | +0.265 ns; typical +1.856 ns, fast +2.549 ns | closed |
+| Hold, func, at slow, typical and fast | slack at least 0 | +0.163, +0.104 and +0.052 ns | closed |
+| Shift mode, 20 MHz | slack at least 0 | setup +23.700 ns at slow; hold +0.163, +0.104 and +0.052 ns | closed |
+| Blend loop (`blend_loop` group) at slow | positive slack | +0.772 ns in sign-off, +0.997 ns in `make check-blend-loop`; no hold delay inside the loop | closed |
 | Throughput | at most 2,112 cycles per subpatch | 2,105 cycles with 2 lanes; clutter-lock turnaround 57 cycles | closed |
-| Port registers against the mean clock arrival | within 0.5 ns (with macros) in sign-off; 0.3 ns in the project's clock report | sign-off `clocks` 16 of 16; clock report 0.347 ns at slow (12 registers over 0.3 ns, `u_bist.bist_dout[8]` the worst), 0.110 ns at fast | closed in sign-off, open against 0.3 ns |
-| Clock pin slew at typical | at most 150 ps | within, sign-off `clocks` 16 of 16 | closed |
+| Port registers against the mean clock arrival | within 0.5 ns (with macros) in sign-off; 0.3 ns in the project's clock report | sign-off `clocks`: core_clk 0.249 ns at slow, 0.097 ns at fast; clock report: 0.244 ns at slow, 0.097 ns at fast, no register over 0.3 ns | closed |
+| Clock pin slew at typical | at most 150 ps | 64 ps, sign-off `clocks` 16 of 16 | closed |
 | Slew, capacitance and fanout | Liberty limits, fanout 8 | none over at any corner (`electrical` 19 of 19); every port buffered | closed |
-| SRAM clock advance | 0.7 to 1.0 ns at slow | 0.770 to 0.861 ns (final stage's report, flow parasitics) | closed |
-| Power on the sustained workload, typical corner | not limited | 99.07 mW (clock 29.0 mW, macros 24.9 mW) over the sustained window of the workload run | recorded |
+| SRAM clock advance | 0.7 to 1.0 ns at slow | 0.583 to 0.714 ns (final stage's report, flow parasitics); macro input hold +0.178 ns at fast, read and write paths +1.055 and +1.237 ns at slow | open: below 0.7 ns at 10 of 12 pins |
+| ctrl_clk balanced to the core_clk registers it exchanges data with | balanced at the tree stage | ctrl_clk 0.389 ns after them at slow (final stage's report); the paths meet setup and hold in sign-off | open: balance lost after the branches were balanced again |
+| Power on the sustained workload, typical corner | not limited | 99.05 mW (clock 29.0 mW, macros 24.9 mW) over the sustained window of the workload run | recorded |
 | Static IR drop per rail | at most 3% | 0.14% on VDD, 0.15% on VSS, fed at the 341 assumed chip strap crossings of each rail | closed |
 | Outline | 2,353.44 x 1,568.70 um, at most 3,691,842 um2 | 3,691,841 um2 (goal `die_area_um2` passes) | closed |
 | Utilization | 54% at the start | 59.8% of the rows and macros after route (final stage's report) | recorded |
 | Routing | no violation, Metal1 to Metal5, supply on TopMetal1 | sign-off `routing` 6 of 6; antenna check passes | closed |
-| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (862 rules, 3 of 3 items); LVS clean (180,060 instances, 56,464 nets, 452 ports) | closed |
-| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,537 logic cells; 56,072 cells placed (final stage's report) | closed |
-| Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,433 scan flip-flops and shift correctly (`make check-scan`) | closed |
+| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (862 rules, 3 of 3 items); LVS clean (180,013 instances, 56,525 nets, 452 ports) | closed |
+| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,537 logic cells; 56,145 cells placed (final stage's report) | closed |
+| Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,433 scan flip-flops and shift correctly (`make check-scan`, 72 of 72) | closed |
 | Function | bit-exact against the model | 15 of 15 bench items; gate-level simulation 22 of 22 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | closed |
 | Coverage | 90% of lines and branches | 100% and 100% | closed |
 | Equivalence | final netlist against synthesis and RTL | 6 of 6 items | closed |
-| Hand-off views | rebuilt from the final database | `rebuilt` 4 of 4; LEF check 43 of 43; views within 0.31 ns of the block at slow and 0.10 ns at fast at every port | closed |
-| Record | `runs/signoff.csv` | 18 figures of the `--record` run, committed in 994885f | closed |
+| Hand-off views | rebuilt from the final database | `rebuilt` 4 of 4; LEF check 43 of 43; views within 0.315 ns of the block at slow and 0.104 ns at fast at every port | closed |
+| Record | `runs/signoff.csv` | 18 figures of the `--record` run | closed |
 
 ## Status
 
-Signed off: the final database of the flow of commit e96e937 passes every
-check of `signoff run signoff/dbs.toml` (SIGNOFF PASS, above), and
-`signoff/pending` is empty. Closed in this round: the column channels' clock
-branches, which brought setup at slow from -0.666 ns to +0.155 ns; the ECO in
-the detailed-route session with extraction in a session of its own, which
-met hold at every corner and left no slew, capacitance or fanout miss; the
-views rebuilt from that database and read back in a wrapper.
+Signed off: the final database of run G passes every check of `signoff run
+signoff/dbs.toml` (SIGNOFF PASS, above), every project check passes, each
+with its failing run on a bad input (`make signoff-checks`), and
+`signoff/pending` is empty. Closed in this round: the project's clock report
+at slow (0.347 ns before, 0.244 ns now). Two causes were found and fixed:
+the column channels' branches drift later against the register mean once
+routed, and every branch's delay chain gained wire when its buffers were
+legalized. The second made the tree stage move 66 input registers onto a
+strip net in run E.
 
 Release 1.0 is commit 994885f: the block that the flow of commit e96e937
 builds, with its views and `runs/signoff.csv` committed. `signoff run
 signoff/dbs.toml --release -j 12` on that tree ended in SIGNOFF PASS (31
-checks passed, the record compared against `runs/signoff.csv`, 838 s). That
-run's DRC ran the kit deck without its extra rule sets, which the release
-bars leave out above 10,000 cells; the `--record` run ran them and passed.
-The commits after 994885f change documents only.
+checks passed, 838 s). A clean clone of commit 0375aec (that flow, with
+`SIGNOFF_FLAGS` added to the Makefile) ran `make signoff
+SIGNOFF_FLAGS=--record` once from an empty build folder in 9,156 s. It
+rebuilt run D's final database (same SPEF) and the committed views, and
+sign-off passed (29 checks; the clone had no lock folder beside it). The
+project's clock report then failed, as recorded for that release. Release
+1.0 therefore carries the open clock-report item; the work after it
+changes the flow.
 
 Open:
 
-- The project's clock report holds port registers to 0.3 ns of the mean, a
-  target tighter than sign-off's 0.5 ns. At slow 12 registers lie outside it,
-  the BIST read-back output registers the farthest (0.347 ns in the clock
-  report; sign-off measures 0.375 ns against its 0.5 ns). At fast all are
-  within 0.110 ns. The tree stage moves only registers more than 0.25 ns
-  late on placement parasitics; the drift after routing was not traced.
-- The database was built stage by stage in one session from an empty build
-  folder (`make place`, then the later stages with the earlier ones marked
-  done), not by one `make signoff` from a clean checkout. A clean checkout of
-  commit a579897 was started beside it and stopped when that flow changed.
+- The SRAM clock advance at slow is 0.583 to 0.714 ns, below the
+  specification's 0.7 to 1.0 ns at 10 of the 12 macro clock pins.
+  `sram_clock.tcl` sets it before the strips and channels are balanced, and
+  they moved the register mean about 0.1 ns earlier. The macro paths it
+  serves are met.
+- The ctrl_clk registers arrive 0.389 ns after the core_clk registers that
+  exchange data with them at slow. `ctrl_clock.tcl` balances ctrl_clk
+  before the branches are balanced again. Those paths meet timing in
+  sign-off, and the constraints already carry 0.3 ns of pin-to-pin skew
+  between the clocks.
+- A `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+  d680d78 was started beside run G's sign-off and had not ended when this
+  page was written; its result is not part of this commit.
 
 ## Using the repository
 
