@@ -392,3 +392,53 @@ its run on a bad input, all of which failed as they should:
 The timing models (``views/``) give the insertion delay of the rising edge
 over all sinks: core_clk 1.003 to 2.383 ns at slow and 0.432 to 1.087 ns at
 fast, ctrl_clk 2.297 to 2.323 ns and 0.945 to 0.961 ns.
+
+Release run of run G
+--------------------
+
+With ``runs/signoff.csv`` from the run above committed (53b1696),
+``signoff run signoff/dbs.toml --release -j 6`` judged the same database,
+beside the clean checkout below. Its DRC ran the kit deck without the extra
+rule sets (590 rules), as the release bars do above 10,000 cells; the
+``--record`` run ran them (862 rules) and passed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  bench        15 of 15 items passed, 41 s
+   PASS  placement    3 of 3 items passed, 64 s
+   PASS  antenna      1 of 1 items passed, 81 s
+   PASS  crossings    4 of 4 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 169 s
+   PASS  electrical   19 of 19 items passed, 170 s
+   PASS  slack        42 of 42 items passed, 175 s
+   PASS  corners      12 of 12 items passed, 178 s
+   PASS  coverage     22 of 22 items passed, 185 s
+   PASS  exceptions   3 of 3 items passed, 326 s
+   PASS  constrained  19 of 19 items passed, 327 s
+   PASS  clocks       16 of 16 items passed, 327 s
+   PASS  sdc          21 of 21 items passed, 332 s
+   PASS  macros       11 of 11 items passed, 424 s
+   PASS  power        4 of 4 items passed, 478 s
+   PASS  routing      6 of 6 items passed, 490 s
+   PASS  lvs          11 of 11 items passed, 781 s
+   PASS  gatesim      22 of 22 items passed, 783 s
+   PASS  drc          3 of 3 items passed, 789 s
+   PASS  rtl          7 of 7 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  ir           2 of 2 items passed, 943 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbs: 31 passed; not applicable: frozen, levels, faults
+
+The run took 951 s. The record check compared 20 figures with
+``runs/signoff.csv`` and passed.

@@ -106,6 +106,7 @@ which judges every result of the flow.
 | `make handoff` | GDS, netlist, LEF, Liberty at slow and fast, SPEF at slow, typical and fast, SDC of each mode and pin order in `build/handoff/` |
 | `make views` | the hand-off, then the LEF, both Liberty models and the pin order copied into `views/` |
 | `make signoff` | the whole block to the hand-off views, then `signoff run signoff/dbs.toml` and the project's own checks; it fails at the end if either failed. `SIGNOFF_FLAGS=--record` writes runs/signoff.csv from the run |
+| `make clock-branches` | each core_clk branch's arrival against the register mean, at the tree stage and on the final database |
 | `make signoff-checks` | the project's own checks: floorplan, scan shift, blend loop, clocks, abstract and read-back of the views, each with its run on a bad input |
 
 Each flow stage reruns only when the content of its inputs changes
