@@ -442,3 +442,60 @@ rule sets (590 rules), as the release bars do above 10,000 cells; the
 
 The run took 951 s. The record check compared 20 figures with
 ``runs/signoff.csv`` and passed.
+
+make signoff from a clean checkout of d680d78
+---------------------------------------------
+
+A clean clone of commit d680d78 (run G's flow and views), beside this
+repository's folder and with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` once. It ended with exit status 0 after 7,254 s of
+wall time (2 h 01 min); run G's sign-off and the release run above shared the
+machine during part of it. Its final SPEF equals run G's except for the
+header lines, and its final stage's report equals run G's line for line.
+Sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 96 s
+   PASS  slack        42 of 42 items passed, 101 s
+   PASS  clocks       16 of 16 items passed, 212 s
+   PASS  lvs          11 of 11 items passed, 737 s
+   PASS  drc          3 of 3 items passed, 1784 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS dbs: 30 passed; not applicable: frozen, levels, faults, record
+
+(every other check passed as well). The ``runs/signoff.csv`` that it wrote
+equals the one committed in 53b1696 from run G's ``--record`` run. The
+project's own checks then passed, each with its failing run on a bad input:
+
+.. code-block:: text
+
+   SUMMARY: PASS, 57 items
+   scan shift: 72 passed, 0 failed
+   PASS  blend loop worst slack 0.997 ns at the slow corner, at least 0 required
+   PASS  core_clk slow port registers within 0.300 ns of the mean arrival (0 outside, worst 0.244 at u_fft.u_stage3.line_im[17]$_DFF_PN0_/CLK)
+   PASS  core_clk fast port registers within 0.300 ns of the mean arrival (0 outside, worst 0.097 at u_fft.u_stage3.line_im[17]$_DFF_PN0_/CLK)
+   clock report: 23 passed, 0 failed
+   check abstract: 43 passed, 0 failed
+   PASS  slow hold at 237 inputs: views +0.169 ns (s_axil_bready) to +0.315 ns (scan_in[9]) from the block, tolerance 0.5 ns
+   PASS  fast hold at 237 inputs: views +0.055 ns (bist_din[61]) to +0.104 ns (scan_in[9]) from the block, tolerance 0.2 ns
+
+Commits d680d78 to 53b1696 change ``runs/signoff.csv``, documents, the run
+records, the layout picture and ``scripts/clock_branches.tcl`` with its make
+target. The flow reads none of them; ``make signoff
+SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv`` rather than reading
+it. A clean checkout of 53b1696 therefore runs the same stages on the same
+inputs. That checkout itself was not built.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
+builds (run G), with its views and ``runs/signoff.csv``. The release run
+above judged that tree (SIGNOFF PASS, 31 checks), and the clean checkout
+above built the same database and passed sign-off and every project check.
+Open in this release: the SRAM clock advance below the specification's 0.7
+ns at 10 of 12 macro clock pins, and the ctrl_clk balance (0.389 ns), both
+above.

@@ -250,3 +250,23 @@ files beside this table.
      - 0 (router, sign-off routing); kit DRC clean, LVS clean; SIGNOFF PASS; clock report passed
      - 886,808
      - ``closure_3.rst``
+   * - release run of run G
+     - 53b1696
+     - whole sign-off run with the release bars
+     - +0.265 (sign-off)
+     - 0 (sign-off)
+     - +0.052 at fast (sign-off)
+     - 0
+     - kit DRC clean (without the extra rule sets), LVS clean; SIGNOFF PASS; record 20 of 20
+     - 886,808
+     - ``closure_3.rst``
+   * - clean checkout of run G's flow
+     - d680d78
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, 7,254 s
+     - +0.265 (sign-off)
+     - 0 (sign-off)
+     - +0.052 at fast (sign-off)
+     - 0
+     - SIGNOFF PASS, final SPEF and record equal to run G's; every project check passed
+     - 886,808
+     - ``closure_3.rst``

@@ -19,9 +19,10 @@ channel branches set before the register mean, and an ECO limit margin),
 with the views of commit d680d78, and from the project's own checks on the
 same database (run record `runs/closure_3.rst`). The database was built in
 the build folder, restarting at the tree stage from the unchanged placement;
-a `make signoff` from a clean checkout of d680d78 is recorded under Status.
-The run ends in SIGNOFF PASS: 30 checks passed; frozen, levels, faults and
-record were not applicable (2,043 s on 6 jobs, beside another run).
+a `make signoff` from a clean checkout of d680d78 rebuilt the same database
+and is recorded under Status. The run ends in SIGNOFF PASS: 30 checks
+passed; frozen, levels, faults and record were not applicable (2,043 s on 6
+jobs, beside another run).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -55,24 +56,33 @@ record were not applicable (2,043 s on 6 jobs, beside another run).
 Signed off: the final database of run G passes every check of `signoff run
 signoff/dbs.toml` (SIGNOFF PASS, above), every project check passes, each
 with its failing run on a bad input (`make signoff-checks`), and
-`signoff/pending` is empty. Closed in this round: the project's clock report
-at slow (0.347 ns before, 0.244 ns now). Two causes were found and fixed:
-the column channels' branches drift later against the register mean once
-routed, and every branch's delay chain gained wire when its buffers were
-legalized. The second made the tree stage move 66 input registers onto a
-strip net in run E.
+`signoff/pending` is empty. A clean clone of commit d680d78 (run G's flow
+and views) ran `make signoff SIGNOFF_FLAGS=--record` once from an empty
+build folder: exit status 0 after 7,254 s (2 h 01 min, with other runs on
+the machine for part of it), SIGNOFF PASS with 30 checks, the lock
+compared, every project check passed, the same final SPEF as run G, and the
+same `runs/signoff.csv` as committed. Closed in this round: the project's
+clock report at slow (0.347 ns before, 0.244 ns now). Two causes were found
+and fixed: the column channels' branches drift later against the register
+mean once routed, and every branch's delay chain gained wire when its
+buffers were legalized. The second made the tree stage move 66 input
+registers onto a strip net in run E.
 
-Release 1.0 is commit 994885f: the block that the flow of commit e96e937
-builds, with its views and `runs/signoff.csv` committed. `signoff run
-signoff/dbs.toml --release -j 12` on that tree ended in SIGNOFF PASS (31
-checks passed, 838 s). A clean clone of commit 0375aec (that flow, with
-`SIGNOFF_FLAGS` added to the Makefile) ran `make signoff
-SIGNOFF_FLAGS=--record` once from an empty build folder in 9,156 s. It
-rebuilt run D's final database (same SPEF) and the committed views, and
-sign-off passed (29 checks; the clone had no lock folder beside it). The
-project's clock report then failed, as recorded for that release. Release
-1.0 therefore carries the open clock-report item; the work after it
-changes the flow.
+Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
+builds (run G), with its views and `runs/signoff.csv`. `signoff run
+signoff/dbs.toml --release -j 6` on that tree ended in SIGNOFF PASS (31
+checks, the record compared against `runs/signoff.csv`, 951 s). Its DRC ran
+the kit deck without its extra rule sets, which the release bars leave out
+above 10,000 cells; the `--record` run ran them and passed. The clean
+checkout above is of d680d78; from there to 53b1696 only the record,
+documents and a report script changed, none of which the flow reads.
+
+Release 1.0 is commit 994885f, the flow of commit e96e937 (run D). A clean
+clone of 0375aec (that flow, with `SIGNOFF_FLAGS` added to the Makefile)
+ran `make signoff SIGNOFF_FLAGS=--record` in 9,156 s: it rebuilt run D's
+database and views, sign-off passed (29 checks; that clone had no lock
+folder beside it), and the project's clock report failed, as release 1.0
+records (12 port registers over 0.3 ns at slow).
 
 Open:
 
@@ -86,9 +96,6 @@ Open:
   before the branches are balanced again. Those paths meet timing in
   sign-off, and the constraints already carry 0.3 ns of pin-to-pin skew
   between the clocks.
-- A `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-  d680d78 was started beside run G's sign-off and had not ended when this
-  page was written; its result is not part of this commit.
 
 ## Using the repository
 
