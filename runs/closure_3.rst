@@ -216,9 +216,9 @@ Beside these runs, a clean clone of commit 0375aec (the flow of commit
 e96e937, release 1.0, plus ``SIGNOFF_FLAGS`` in the Makefile) in a scratch
 folder with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``
 once. It took 9,156 s of wall time, while two tree-to-route runs and a CI
-run shared the machine. The clone had no lock folder beside it, so the
-``lock`` check was not applicable there; the closure runs above compare the
-lock.
+run shared the machine. In that folder sign-off found no locked limits to
+compare, so its ``lock`` check was not applicable; the other runs of this
+record compare them.
 
 - Its final SPEF equals run D's except for the header lines, so the flow
   rebuilt run D's database from committed files.

@@ -80,8 +80,8 @@ documents and a report script changed, none of which the flow reads.
 Release 1.0 is commit 994885f, the flow of commit e96e937 (run D). A clean
 clone of 0375aec (that flow, with `SIGNOFF_FLAGS` added to the Makefile)
 ran `make signoff SIGNOFF_FLAGS=--record` in 9,156 s: it rebuilt run D's
-database and views, sign-off passed (29 checks; that clone had no lock
-folder beside it), and the project's clock report failed, as release 1.0
+database and views, sign-off passed (29 checks; the lock check was not
+applicable there), and the project's clock report failed, as release 1.0
 records (12 port registers over 0.3 ns at slow).
 
 Open:
