@@ -9,9 +9,10 @@
 # each branch drifts between the tree and the routed block.
 #   CLOCK_STAGE  database of the flow's results folder to read (default the
 #                tree stage's 4_cts.odb)
+#   STAGE_RESULTS results folder to read it from (default the build folder's)
 
 set ::stage_database [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts.odb"}]
-set database build/flow/results/ihp-sg13g2/dbs/base/$::stage_database
+set database [expr {[info exists ::env(STAGE_RESULTS)] ? $::env(STAGE_RESULTS) : "build/flow/results/ihp-sg13g2/dbs/base"}]/$::stage_database
 if {![file exists $database]} {
   puts "FAIL  clock branches: database '$database' does not exist"
   exit 1
