@@ -42,7 +42,7 @@ that the copies equal the views just built.
    * - Abstract
      - ``dbs.lef``
      - all
-     - antenna figures of the pins
+     - antenna ratios inside the block (``ANTENNAMAXAREACAR``)
    * - Timing model
      - ``dbs_slow.lib``
      - 1.08 V, 125 C
@@ -116,10 +116,19 @@ obstructs Metal1 to TopMetal1 and the cuts between them over the whole block,
 apart from a clearance of the layer's spacing around each pin. TopMetal2 is
 free for you over the whole block, and the abstract draws nothing on it.
 
-The abstract has no antenna figures, so your antenna check cannot see the
-gates behind the block's inputs or the drivers behind its outputs. Place an
-``sg13g2_antennanp`` diode beside each input pin of the block
-before you route, or check the antennas on the merged GDS.
+Each signal pin of the abstract carries the antenna areas of its net inside
+the block, written from the final database. ``ANTENNAGATEAREA`` is the gate
+area of the cell inputs on the net, and ``ANTENNADIFFAREA`` the diffusion of
+its driver or of the ``sg13g2_antennanp`` diode that is placed beside every
+input. Both are sums of the kit's figures for those cell pins. A data input
+carries 0.1092 or 0.1807 um2 of gate area and at least 2.0154 um2 of
+diffusion, an output 0.2992 to 1.4136 um2 of diffusion, and ``core_clk`` 4.992
+um2 of gate area. ``ANTENNAPARTIALMETALAREA`` gives the net's routed metal on
+each layer. It counts all of that metal, also where it reaches the pin only
+through a higher layer, so it errs high. Nineteen inputs are unused inside the
+block (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:18]``
+and ``s_axil_wstrb[3]``). They connect to nothing and carry no figure, and
+your antenna check needs none for them, because no gate lies behind them.
 
 The 250 x 250 um keep-out at the north-east corner (x from 2,103.44 to
 2,353.44 um, y from 1,318.70 to 1,568.70 um) is reserved for the chip's

@@ -47,7 +47,8 @@ check-abstract: handoff
 	klayout -b -r scripts/check_abstract.py -rd lef=$(HANDOFF_DIR)/dbs.lef -rd gds=$(HANDOFF_DIR)/dbs.gds -rd tech=$(TECH_LEF)
 
 # Show the abstract check failing on a copy with a pin on the north edge,
-# Metal2 in the keep-out and a supply strap on TopMetal2
+# Metal2 in the keep-out, a supply strap on TopMetal2 and an input without
+# its gate area
 check-abstract-fails: handoff
 	@mkdir -p $(HANDOFF_DIR)/check-bad
 	python3 scripts/mutate_abstract.py $(HANDOFF_DIR)/dbs.lef $(HANDOFF_DIR)/check-bad/dbs.lef
@@ -57,6 +58,7 @@ check-abstract-fails: handoff
 	@grep "^FAIL  pin irq on Metal2 at north" $(HANDOFF_DIR)/check-bad/check.log
 	@grep "^FAIL  keep-out free on Metal2" $(HANDOFF_DIR)/check-bad/check.log
 	@grep "^FAIL  nothing on TopVia2 or TopMetal2" $(HANDOFF_DIR)/check-bad/check.log
+	@grep "^FAIL  antenna s_axis_tvalid has no ANTENNAGATEAREA" $(HANDOFF_DIR)/check-bad/check.log
 	@echo "check-abstract-fails: the check failed as expected"
 
 # Time the views in a wrapper against the block timed flat, at slow and fast

@@ -20,6 +20,11 @@ BLOCK_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", 
 # GDS layers that a cell or a wire below Metal4 would leave in the keep-out
 GDS_FREE = {"Activ": 1, "GatPoly": 5, "Cont": 6, "Metal1": 8, "Via1": 19, "Metal2": 10, "Via2": 29, "Metal3": 30}
 MACRO_PREFIX = "RM_IHPSG13_"
+# Inputs that no register reads: the byte offset of both addresses, and the
+# write data and strobe above the widest register field, bits [17:0]
+UNREAD = ({f"s_axil_{channel}addr[{bit}]" for channel in ("aw", "ar") for bit in (0, 1)}
+          | {f"s_axil_wdata[{bit}]" for bit in range(18, 32)} | {"s_axil_wstrb[3]"})
+ANTENNA_FIGURES = ("ANTENNAPARTIALMETALAREA", "ANTENNADIFFAREA", "ANTENNAGATEAREA")
 UNIT = 1000
 
 TALLY = Tally("check abstract")
@@ -75,13 +80,15 @@ def read_abstract(path):
             elif keyword == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
-                pin = {"direction": None, "use": None, "shapes": {}}
+                pin = {"direction": None, "use": None, "shapes": {}, "antenna": {}}
                 macro["pins"][words[1]] = pin
                 section = pin["shapes"]
             elif keyword == "DIRECTION" and pin is not None:
                 pin["direction"] = words[1]
             elif keyword == "USE" and pin is not None:
                 pin["use"] = words[1]
+            elif keyword in ANTENNA_FIGURES and pin is not None:
+                pin["antenna"][keyword] = max(pin["antenna"].get(keyword, 0.0), float(words[1]))
             elif keyword == "OBS":
                 section = macro["obs"]
                 pin = None
@@ -141,6 +148,23 @@ for name, pin in sorted(signals.items()):
 for text in misplaced[:10]:
     item(False, f"pin {text}")
 item(not misplaced, f"every signal pin lies on its floorplan edge on {', '.join(SIGNAL_LAYERS)} ({len(misplaced)} misplaced)")
+
+# Antenna figures: wiring, gates and a diode behind each read input, wiring
+# and a driver behind each output, nothing behind an unread input
+wrong = []
+for name, pin in sorted(signals.items()):
+    allowed = set() if name in UNREAD else set(ANTENNA_FIGURES)
+    required = allowed - {"ANTENNAGATEAREA"} if pin["direction"] == "OUTPUT" else allowed
+    figures = {keyword for keyword, area in pin["antenna"].items() if area > 0}
+    for keyword in sorted(required - figures):
+        wrong.append(f"{name} has no {keyword}")
+    for keyword in sorted(set(pin["antenna"]) - allowed):
+        wrong.append(f"{name} has an unexpected {keyword}")
+for text in wrong[:10]:
+    item(False, f"antenna {text}")
+counts = {keyword: sum(keyword in pin["antenna"] for pin in signals.values()) for keyword in ANTENNA_FIGURES}
+item(not wrong, f"antenna figures on every read input and every output ({counts['ANTENNAGATEAREA']} gate, "
+     f"{counts['ANTENNADIFFAREA']} diffusion, {counts['ANTENNAPARTIALMETALAREA']} metal, {len(UNREAD)} unread inputs, {len(wrong)} wrong)")
 
 # Supply pins only on TopMetal1
 for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):

@@ -136,9 +136,91 @@ foreach net [$block getNets] {
   }
 }
 
+# Read the antenna areas of every library pin
+# The Tcl interface of odb cannot return a terminal's antenna areas, so odb
+# writes each library of the database as LEF and the areas are read back.
+# A library pin with figures on several layers counts with the largest. Their
+# sum could overstate the area, and a smaller area makes the chip's check
+# stricter.
+file mkdir $views/work
+set pin_antenna [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  set written $views/work/[$lib getName].lef
+  odb::write_macro_lef $lib $written
+  set handle [open $written]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> master]} {
+      continue
+    }
+    if {[regexp {^\s+PIN (\S+)} $line -> term]} {
+      continue
+    }
+    if {![regexp {^\s+ANTENNA(GATE|DIFF)AREA (\S+)} $line -> kind area]} {
+      continue
+    }
+    set key [list $master $term $kind]
+    if {![dict exists $pin_antenna $key] || [dict get $pin_antenna $key] < $area} {
+      dict set pin_antenna $key $area
+    }
+  }
+  close $handle
+}
+
+# Add up the gate and diffusion areas on each port's net
+# The diffusion comes from the drivers and from the diodes beside the inputs.
+proc net_antenna {net kind} {
+  set total 0.0
+  foreach iterm [$net getITerms] {
+    set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $kind]
+    if {[dict exists $::pin_antenna $key]} {
+      set total [expr {$total + [dict get $::pin_antenna $key]}]
+    }
+  }
+  return $total
+}
+
+# Add up the metal of each port's net on every layer
+# Each segment and via enclosure counts whole, and all of the net's metal on
+# a layer counts even where it reaches the pin only through a higher layer.
+# The figure therefore errs high, which is the safe side for the chip's check.
+proc net_metal {net} {
+  set areas [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $areas
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        dict incr areas [[$shape getTechLayer] getName] [expr {[$shape getDX] * [$shape getDY]}]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          dict incr areas [$layer getName] [expr {[$box getDX] * [$box getDY]}]
+        }
+      }
+    }
+  }
+  return $areas
+}
+
 # Collect the pins
 set pins {}
 set pin_shapes [dict create]
+set gate_ports 0
+set diff_ports 0
+set metal_ports 0
 foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
   set bterm [$block findBTerm $name]
   set shapes {}
@@ -153,8 +235,21 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
   if {![llength $shapes]} {
     fail "port [$bterm getName] has no pin shape"
   }
-  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] [[$bterm getNet] getSigType] $shapes]
+  set net [$bterm getNet]
+  set gate 0.0
+  set diff 0.0
+  set metal {}
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set gate [net_antenna $net GATE]
+    set diff [net_antenna $net DIFF]
+    set metal [net_metal $net]
+  }
+  incr gate_ports [expr {$gate > 0}]
+  incr diff_ports [expr {$diff > 0}]
+  incr metal_ports [expr {[dict size $metal] > 0}]
+  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] [$net getSigType] $shapes $gate $diff $metal]
 }
+puts "handoff abstract: gate area on $gate_ports ports, diffusion area on $diff_ports ports, metal area on $metal_ports ports"
 
 # Obstruct every layer except the keep-out on its free layers
 # Each pin keeps a clearance of its layer's spacing, so that the chip's
@@ -201,7 +296,7 @@ puts $handle "  ORIGIN 0 0 ;"
 puts $handle "  FOREIGN dbs 0 0 ;"
 puts $handle "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
 foreach pin $pins {
-  lassign $pin name direction type net_type shapes
+  lassign $pin name direction type net_type shapes gate diff metal
   set use [dict get {SIGNAL SIGNAL POWER POWER GROUND GROUND CLOCK CLOCK} $type]
   if {$net_type eq "CLOCK"} {
     set use CLOCK
@@ -209,6 +304,18 @@ foreach pin $pins {
   puts $handle "  PIN $name"
   puts $handle "    DIRECTION $direction ;"
   puts $handle "    USE $use ;"
+  foreach layer $layers {
+    set layer_name [$layer getName]
+    if {[dict exists $metal $layer_name]} {
+      puts $handle "    ANTENNAPARTIALMETALAREA [format %.4f [expr {[dict get $metal $layer_name] / double($dbu * $dbu)}]] LAYER $layer_name ;"
+    }
+  }
+  if {$diff > 0} {
+    puts $handle "    ANTENNADIFFAREA [format %.4f $diff] ;"
+  }
+  if {$gate > 0} {
+    puts $handle "    ANTENNAGATEAREA [format %.4f $gate] ;"
+  }
   puts $handle "    PORT"
   foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 0}]] {
     puts $handle "      LAYER $layer ;"

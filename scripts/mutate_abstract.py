@@ -29,6 +29,11 @@ def main():
     text = re.sub(r"(  PIN VDD\n.*?    PORT\n)", rf"\1      LAYER TopMetal2 ;\n        RECT 100.000 10.000 {width - 100:.3f} 14.000 ;\n", text, count=1, flags=re.S)
     print("mutation: added a TopMetal2 strap to VDD")
 
+    # Drop the gate area of s_axis_tvalid
+    pin = re.search(r"  PIN s_axis_tvalid\n.*?  END s_axis_tvalid\n", text, re.S)
+    text = text.replace(pin.group(0), re.sub(r"    ANTENNAGATEAREA .*\n", "", pin.group(0), count=1))
+    print("mutation: dropped the gate area of s_axis_tvalid")
+
     args.mutated.parent.mkdir(parents=True, exist_ok=True)
     args.mutated.write_text(text)
     print(f"mutation: wrote {args.mutated}")
