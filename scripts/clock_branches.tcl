@@ -22,8 +22,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set spef [file rootname $database].spef
+# The SPEF is read for each corner by name (see clock_spread.tcl)
 if {[file exists $spef]} {
-  read_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
   set source $spef
 } else {
   estimate_parasitics -placement
@@ -34,55 +36,7 @@ puts "clock branches: $database on $source"
 # Arrivals are read once the timer has propagated the clocks
 sta::worst_slack_cmd max
 
-# Each register's branch is named by the buffer that drives its clock pin
-proc branch_of {pin} {
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] ne "output"} continue
-    set driver [get_full_name $other]
-    if {[regexp {^((west|east)(_channel_\d)?)_clock} $driver -> name]} {
-      return $name
-    }
-    if {[string match sram_clock* $driver]} {
-      return sram
-    }
-    return tree
-  }
-  return none
-}
-
-set arrivals [dict create]
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-  set slow [::clock_latency::pin $name core_clk slow]
-  if {$slow == 0.0} continue
-  dict lappend arrivals [branch_of $pin] [list $slow [::clock_latency::pin $name core_clk fast]]
-  incr count
-}
-if {!$count} {
-  puts "FAIL  clock branches: no core_clk register has an arrival"
+source [file dirname [info script]]/clock_branch_table.tcl
+if {![::clock_branch_table]} {
   exit 1
-}
-foreach corner {slow fast} index {0 1} {
-  set all {}
-  dict for {branch values} $arrivals {
-    foreach value $values {
-      lappend all [lindex $value $index]
-    }
-  }
-  set mean($corner) [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-}
-puts [format "clock branches: %d core_clk registers, mean %.3f ns at slow and %.3f ns at fast" \
-  $count $mean(slow) $mean(fast)]
-puts [format "%-16s %9s %9s %9s %9s %9s %9s %9s" branch registers "slow mean" earliest latest "fast mean" earliest latest]
-foreach branch [lsort [dict keys $arrivals]] {
-  set values [dict get $arrivals $branch]
-  set row [format "%-16s %9d" $branch [llength $values]]
-  foreach corner {slow fast} index {0 1} {
-    set deviations [lmap value $values {expr {[lindex $value $index] - $mean($corner)}}]
-    append row [format " %+9.3f %+9.3f %+9.3f" [expr {[tcl::mathop::+ {*}$deviations] / [llength $deviations]}] \
-      [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
-  }
-  puts $row
 }

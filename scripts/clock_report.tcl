@@ -153,15 +153,22 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built [expr {$tree_cells > 0}]
 read_sdc constraints/func.sdc
 set spef [file rootname $database].spef
+# The SPEF is read for each corner by name: read once without one, it left
+# the fast corner's register mean 0.023 ns early on run G's final database
+# (make clock-spread)
 if {[file exists $spef]} {
-  read_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   puts "clock report: parasitics from $spef"
 } elseif {[regexp {(5_route|6_final)} [file tail $database]]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   # The timer sees extracted parasitics only through a SPEF.
   write_spef $out/extracted.spef
-  read_spef $out/extracted.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/extracted.spef
+  }
 } else {
   estimate_parasitics -placement
 }
