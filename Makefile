@@ -13,8 +13,8 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.jso
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/post_floorplan.tcl flow/keepout.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
-CTS_SCRIPTS = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
-  flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/port_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl constraints/func.sdc constraints/shift.sdc
+CTS_SCRIPTS = flow/backend.mk flow/clock_layers.tcl flow/clock_build.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
+  flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/port_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts route eco final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
 
@@ -44,10 +44,10 @@ cts: place
 	$(STAGE) cts --after place --inputs flow/config.mk $(CTS_SCRIPTS) \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  sh -c '$(BACKEND) do-cts && $(OPENROAD) flow/cts_shift.tcl'
-	$(STAGE) cts-loop --after cts --inputs flow/cts_loop.tcl flow/blend_loop.tcl scripts/load_stage.tcl constraints/func.sdc \
+	$(STAGE) cts-loop --after cts --inputs flow/cts_loop.tcl flow/blend_loop.tcl scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(OPENROAD) flow/cts_loop.tcl
-	$(STAGE) cts-report --after cts-loop --inputs scripts/load_stage.tcl scripts/report_cts.tcl scripts/timing_summary.tcl flow/clock_latency.tcl flow/blend_loop.tcl \
+	$(STAGE) cts-report --after cts-loop --inputs scripts/load_stage.tcl flow/clock_rc.tcl scripts/report_cts.tcl scripts/timing_summary.tcl flow/clock_latency.tcl flow/blend_loop.tcl \
 	  --outputs $(REPORTS)/4_cts_clock.txt -- \
 	  $(OPENROAD) scripts/report_cts.tcl
 
@@ -55,7 +55,7 @@ cts: place
 # the ECO in the same session (flow/eco.tcl)
 ROUTE_SETTINGS = flow/config.mk flow/backend.mk flow/route.mk
 route: cts
-	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl scripts/timing_summary.tcl \
+	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl flow/clock_layers.tcl scripts/clock_branch_table.tcl flow/clock_latency.tcl scripts/timing_summary.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(BACKEND) do-5_1_grt
 	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
@@ -79,7 +79,7 @@ final: eco
 	$(STAGE) final --after eco-accept --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds -- \
 	  sh -c 'cp $(RESULTS)/5_5_eco_accepted.odb $(RESULTS)/5_route.odb && $(BACKEND) do-5_route.sdc do-finish && $(OPENROAD) scripts/final_names.tcl && $(BACKEND) do-gds'
-	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
+	$(STAGE) final-report --after final --inputs scripts/load_stage.tcl flow/clock_rc.tcl scripts/report_final.tcl scripts/timing_summary.tcl scripts/check_gds.py \
 	  --outputs $(REPORTS)/6_final_timing.txt -- \
 	  sh -c '$(OPENROAD) scripts/report_final.tcl && klayout -b -r scripts/check_gds.py -rd gds=$(RESULTS)/6_final.gds'
 
@@ -125,7 +125,7 @@ ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-f
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make
-.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails clock-branches power-sources check-ir
+.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails clock-branches clock-spread clock-cells branch-paths power-sources check-ir
 
 check-scan:
 	python3 scripts/scan_shift.py
@@ -165,6 +165,22 @@ check-clocks-fails:
 clock-branches:
 	CLOCK_STAGE=4_cts.odb $(OPENROAD) scripts/clock_branches.tcl
 	CLOCK_STAGE=6_final.odb $(OPENROAD) scripts/clock_branches.tcl
+
+# Spread of core_clk arrivals, with the clock paths of the earliest and the
+# latest 5% of registers
+clock-spread:
+	CLOCK_STAGE=4_cts.odb $(OPENROAD) scripts/clock_spread.tcl
+	CLOCK_STAGE=6_final.odb $(OPENROAD) scripts/clock_spread.tcl
+
+# Clock tree and repair cells by kind, and clock wire by layer
+clock-cells:
+	CLOCK_STAGE=4_cts.odb $(OPENROAD) scripts/clock_cells.tcl
+	CLOCK_STAGE=6_final.odb $(OPENROAD) scripts/clock_cells.tcl
+
+# Worst setup and hold slack of paths into and out of each strip and channel branch
+branch-paths:
+	CLOCK_STAGE=4_cts.odb $(OPENROAD) scripts/branch_paths.tcl
+	CLOCK_STAGE=6_final.odb $(OPENROAD) scripts/branch_paths.tcl
 
 power-sources:
 	$(OPENROAD) scripts/power_sources.tcl

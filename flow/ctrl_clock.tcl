@@ -2,7 +2,10 @@
 
 # Delay the ctrl_clk tree at its root until its registers arrive with the
 # core_clk registers that exchange data with them. Buffers of the tree's
-# own kind keep the two in step at both corners.
+# own kind keep the two in step at both corners. This runs after the
+# core_clk branches are balanced for the last time (cts_post.tcl): run
+# before that, the ctrl_clk registers of run G ended 0.389 ns after the
+# core_clk registers at slow on the routed block.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ctrl_port [$block findBTerm ctrl_clk]
@@ -59,3 +62,30 @@ if {$gap > 0.05} {
   }
 }
 utl::info FLW 924 [format "ctrl_clk: core_clk %.3f ns, ctrl_clk %.3f ns at slow after %d buffers" $core $control $added]
+set ::ctrl_crossing $crossing
+set ::ctrl_delay_index $added
+
+# Balance again once legalized: the delay buffers go in at one point by the
+# pin, and legalizing spreads them (as it did the strips' chains,
+# strip_clock.tcl). A buffer is added while ctrl_clk is early by more than
+# the window's half, and the first one taken out while it is late by more.
+set ::ctrl_window 0.10
+proc ::ctrl_rebalance {} {
+  lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
+  utl::info FLW 925 [format "ctrl_clk: legalized, core_clk %.3f ns, ctrl_clk %.3f ns, gap %.3f ns at slow" $core $control $gap]
+  set changes 0
+  while {$gap > $::ctrl_window / 2 && $changes < 8} {
+    ::ctrl_clock_delay [incr ::ctrl_delay_index]
+    incr changes
+    lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
+    utl::info FLW 926 [format "ctrl_clk: delay buffer added, gap %.3f ns" $gap]
+  }
+  while {$gap < -$::ctrl_window / 2 && $changes < 8} {
+    set name [::drop_port_delay ctrl_clk ctrl_clock_delay_*]
+    if {$name eq ""} break
+    incr changes
+    lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
+    utl::info FLW 926 [format "ctrl_clk: %s taken out, gap %.3f ns" $name $gap]
+  }
+  return $changes
+}

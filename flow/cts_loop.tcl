@@ -71,7 +71,15 @@ dict for {name net} $forward {
 }
 puts "blend loop: [llength $starts] source registers, [llength $loop_nets] nets"
 
-# Move each delay cell on a loop net to the macro pins behind it
+# Move each delay cell inside the loop to the macro pins behind it. A
+# delay cell whose output leaves the loop (a side branch to a scan input or
+# another register) does not lengthen the loop and stays: taken out, it
+# left a scan path from a loop register 0.177 ns short of hold, which no
+# later repair could mend on the loop's marked nets.
+set loop_names [dict create]
+foreach net $loop_nets {
+  dict set loop_names [$net getName] 1
+}
 set moved 0
 set macro_pins {}
 foreach net $loop_nets {
@@ -79,6 +87,7 @@ foreach net $loop_nets {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match hold* [$inst getName]]} continue
     set output [[$inst findITerm X] getNet]
+    if {![dict exists $loop_names [$output getName]]} continue
     dict for {name reached} [::logic_cone [list $output] forward] {
       foreach load [$reached getITerms] {
         if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {

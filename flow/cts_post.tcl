@@ -5,14 +5,16 @@ source $flow_dir/clock_latency.tcl
 source $flow_dir/blend_loop.tcl
 set_propagated_clock [all_clocks]
 
-# Repeat long tree wires, lift the clock gates, build the SRAM branch and
-# balance the control clock
+# Repeat long tree wires and lift the clock gates. Then the branches to
+# the edge strips and the column channels, balanced again once legalized;
+# the port registers' and branch registers' clock pins; and last, against
+# that final register tree, the SRAM branch's advance and the control
+# clock's balance, each set again once legalized.
+source $flow_dir/clock_build.tcl
 source $flow_dir/clock_repeaters.tcl
 detailed_placement
 source $flow_dir/gate_clock.tcl
-source $flow_dir/sram_clock.tcl
 source $flow_dir/strip_clock.tcl
-source $flow_dir/ctrl_clock.tcl
 detailed_placement
 if {[::strip_rebalance]} {
   detailed_placement
@@ -20,6 +22,17 @@ if {[::strip_rebalance]} {
 source $flow_dir/port_clock.tcl
 source $flow_dir/clock_leaves.tcl
 detailed_placement
+source $flow_dir/sram_clock.tcl
+source $flow_dir/ctrl_clock.tcl
+detailed_placement
+set changes [::sram_balance legalized]
+incr changes [::ctrl_rebalance]
+if {$changes} {
+  detailed_placement
+  ::sram_report 914 "legalized again"
+  lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
+  utl::info FLW 927 [format "ctrl_clk: legalized again, gap %.3f ns at slow" $gap]
+}
 
 # Read the constraints again against the built tree
 set ::clock_tree_built 1

@@ -29,6 +29,10 @@ repair_design -max_wire_length $::env(DBS_MAX_WIRE_UM) \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
+# Clock branch nets on Metal4 and Metal5 with their own rule
+source [file join [file dirname [info script]] clock_layers.tcl]
+::clock_branch_rule
+
 # Release the blend loop nets
 # The tree stage marks them so that its hold repair leaves the loop
 # alone. No repair runs from here on, and the antenna repair must be
@@ -40,8 +44,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Put a diode beside each input pin
-# The block's abstract carries no antenna values, so the chip's router
-# cannot see the gates behind these pins. The diodes protect them there.
+# The diode gives each input's net a discharge path of its own inside the
+# block, whatever the chip's wiring to the pin; the abstract lists its
+# diffusion area beside the gate area behind the pin
+# (scripts/handoff_abstract.tcl).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -28,7 +28,7 @@ set ::strip_window 0.10
 # 0.3 ns. The edge strips read earlier instead (0.04 and 0.10 ns). A
 # channel branch is therefore balanced to 0.15 ns before the mean, within
 # the same window.
-set ::strip_channel_target -0.15
+set ::strip_channel_target 0.0
 set ::strip_branches [dict create]
 
 # Group loads along the longer side of their spread, by height in a strip
@@ -75,10 +75,10 @@ proc ::strip_channel_root {port_net} {
     return $net
   }
   set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-  set root [::sram_buffer channel_clock_root sg13g2_buf_16 \
+  set root [::clock_buffer channel_clock_root sg13g2_buf_16 \
     [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$::core yMin] + 3 * $::row_height}]]
   [$root findITerm A] connect $port_net
-  set net [::sram_net channel_clock_root_net]
+  set net [::clock_net channel_clock_root_net]
   [$root findITerm X] connect $net
   return $net
 }
@@ -141,9 +141,9 @@ proc ::strip_branch {side records} {
   set port_box [[lindex [$port_net getBTerms] 0] getBBox]
   set head_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set head_y [expr {[$::core yMin] + 2 * $::row_height}]
-  set head [::sram_buffer ${prefix}_head sg13g2_buf_16 $head_x $head_y]
+  set head [::clock_buffer ${prefix}_head sg13g2_buf_16 $head_x $head_y]
   [$head findITerm A] connect $root
-  set net [::sram_net ${prefix}_trunk_0]
+  set net [::clock_net ${prefix}_trunk_0]
   [$head findITerm X] connect $net
 
   # Repeaters north from the pin, then across to the gap's mouth
@@ -163,16 +163,16 @@ proc ::strip_branch {side records} {
   set index 0
   foreach point $points {
     incr index
-    set buffer [::sram_buffer ${prefix}_repeater_$index sg13g2_buf_16 {*}$point]
+    set buffer [::clock_buffer ${prefix}_repeater_$index sg13g2_buf_16 {*}$point]
     [$buffer findITerm A] connect $net
-    set net [::sram_net ${prefix}_trunk_$index]
+    set net [::clock_net ${prefix}_trunk_$index]
     [$buffer findITerm X] connect $net
   }
 
   # One wire through the gap to a buffer in the middle of the strip
-  set far [::sram_buffer ${prefix}_strip sg13g2_buf_16 $strip_x $gap_y]
+  set far [::clock_buffer ${prefix}_strip sg13g2_buf_16 $strip_x $gap_y]
   [$far findITerm A] connect $net
-  set strip_net [::sram_net ${prefix}_strip_net]
+  set strip_net [::clock_net ${prefix}_strip_net]
   [$far findITerm X] connect $strip_net
 
   # Leaf buffers beside their registers
@@ -180,8 +180,8 @@ proc ::strip_branch {side records} {
   set index 0
   foreach group [::strip_groups $pins 8] {
     lassign [::strip_centre $group] x y
-    set leaf [::sram_buffer ${prefix}_leaf_$index sg13g2_buf_8 $x $y]
-    set leaf_net [::sram_net ${prefix}_leaf_${index}_net]
+    set leaf [::clock_buffer ${prefix}_leaf_$index sg13g2_buf_8 $x $y]
+    set leaf_net [::clock_net ${prefix}_leaf_${index}_net]
     [$leaf findITerm X] connect $leaf_net
     foreach item $group {
       [lindex $item 1] connect $leaf_net
@@ -198,9 +198,9 @@ proc ::strip_branch {side records} {
       set middle_net $strip_net
     } else {
       lassign [::strip_centre $group] x y
-      set buffer [::sram_buffer ${prefix}_middle_$index sg13g2_buf_16 $x $y]
+      set buffer [::clock_buffer ${prefix}_middle_$index sg13g2_buf_16 $x $y]
       [$buffer findITerm A] connect $strip_net
-      set middle_net [::sram_net ${prefix}_middle_${index}_net]
+      set middle_net [::clock_net ${prefix}_middle_${index}_net]
       [$buffer findITerm X] connect $middle_net
     }
     foreach item $group {
@@ -261,18 +261,6 @@ foreach side [array names names] {
 # that follows ctrl_clock.tcl: each branch, measured again, loses the delay
 # buffer in front of its head while it is later than its target window and
 # gains one while it is earlier.
-proc ::strip_last_delay {prefix} {
-  set block [ord::get_db_block]
-  set head_input [[$block findInst ${prefix}_head] findITerm A]
-  set net [$head_input getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ${prefix}_delay_* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc ::strip_rebalance {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -287,18 +275,8 @@ proc ::strip_rebalance {} {
     utl::info FLW 968 [format "%s clock: legalized, offset %.3f ns at slow, target %.3f ns" $side $offset $target]
     set steps 0
     while {$offset > $target + $::strip_window / 2 && $steps < 8} {
-      set delay [::strip_last_delay $prefix]
-      if {$delay eq ""} break
-      # The head takes the net in front of the delay buffer, and the buffer
-      # and its output net go
-      set head_input [[$block findInst ${prefix}_head] findITerm A]
-      set out_net [$head_input getNet]
-      set in_net [[$delay findITerm A] getNet]
-      set name [$delay getName]
-      $head_input disconnect
-      $head_input connect $in_net
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $out_net
+      set name [::drop_front_delay ${prefix}_head ${prefix}_delay_*]
+      if {$name eq ""} break
       incr steps
       incr changes
       lassign [::strip_offset $names slow] offset strip all

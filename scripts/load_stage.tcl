@@ -16,3 +16,4 @@ foreach cell $sram_cells {
 }
 read_db $results/$::stage_database
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. flow clock_rc.tcl]
