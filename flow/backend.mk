@@ -13,11 +13,6 @@ export DBS_SHIFT_SDC := $(DBS_ROOT)/constraints/shift.sdc
 export PRE_CTS_TCL = $(DBS_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(DBS_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Tree buffers every 200 um, on the branch layers' resistance
-# (flow/clock_rc.tcl), in place of the 100 um that config.mk sets:
-# at 100 um a register sat 12 to 19 buffers from the clock pin
-# and the tree's insertion delay was 2 ns at slow (make clock-spread, run G).
-export CTS_BUF_DISTANCE = 200
 
 # Timing repair keeps the buffers of design repair. Its buffer removal took
 # out wire-length buffers of placement, and 602 wires over 400 um stood again

@@ -2,41 +2,6 @@
 source [file join [file dirname [info script]] clock_rc.tcl]
 source [file join [file dirname [info script]] clock_layers.tcl]
 
-# Clock gates beside their registers
-# Placement puts each clock gate near its enable logic, up to 300 um from
-# the registers that it clocks (the FFT pipeline gate at 1,378 by 805 um,
-# its 232 registers centred at 1,151 by 911 um in run G). The tree builder
-# then builds the gate's own tree from there back to the registers, and the
-# gated registers were the latest of the block: up to 0.67 ns after the
-# register mean at slow, through 19 cells and 2.5 mm of clock wire for
-# about 0.8 mm of distance (make clock-spread, run G). Each gate moves to
-# the centre of its registers before the tree is built.
-set block [ord::get_db_block]
-set gates_moved 0
-foreach inst [$block getInsts] {
-  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {![llength $xs]} continue
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set box [$inst getBBox]
-  utl::info FLW 981 [format "clock gate %s: %d registers, moved %.0f um to their centre" [$inst getName] [llength $xs] \
-    [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double([$block getDbUnitsPerMicron])}]]
-  $inst setLocation $x $y
-  incr gates_moved
-}
-detailed_placement
-utl::info FLW 982 "clock gates: $gates_moved moved beside their registers"
-
 # SRAM clock pins off the register tree
 
 # Disconnect every macro clock pin before the tree is built. The tree

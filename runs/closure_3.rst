@@ -57,11 +57,15 @@ and now reads a stage database of the results folder named in
   west_channel_0 and +0.029 ns for the west strip). The second cause was
   found in run E, below.
 
-No setup path between a channel register and a register off its branch had
-less than 0.6 ns of slack at slow on run D's final database, and the closest
-hold path from a channel register to one off its branch had 0.221 ns at
-fast, so moving the channels earlier by up to 0.2 ns costs no met path.
-(Measured in a scratch STA session on ``6_final.spef``; not committed.)
+The slack figures that stood here for paths between a channel register and
+a register off its branch on run D's final database came from a scratch STA
+session and are withdrawn. ``make branch-paths`` (``scripts/branch_paths.tcl``,
+commit 3349f96) measures them from a committed script; on run G's final
+database and SPEF, the closest setup path at slow that enters or leaves a
+channel branch has +0.578 ns (east_channel_2, into the branch) and the closest
+hold path at fast +0.062 ns (west_channel_0, into the branch, on a scan data
+pin). Run D's database no longer exists, so its figures were not measured
+again.
 
 Run E: channel branches balanced before the mean
 ------------------------------------------------
