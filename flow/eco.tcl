@@ -115,6 +115,85 @@ proc ::eco_split_clock_fanout {limit} {
 global_route -start_incremental
 ::eco_split_clock_fanout 8
 
+# ctrl_clk against the crossing core_clk registers, on the extracted
+# parasitics. The tree stage balances ctrl_clk within 0.05 ns on placement
+# estimates, but its delay chain at the pin (13 buffers) read 0.10 ns later
+# once routed, in run H1 and run H4 alike (0.151 ns after the crossing
+# registers in H4, against 0.10 ns allowed). The chain's first buffer is
+# measured here, on the routed wires, and as many buffers as the offset
+# holds are taken out at the pin, or added there while ctrl_clk is early.
+set ::eco_ctrl_window 0.05
+
+# Take out the delay buffer that the pin drives and hang its loads on the
+# pin's net, beside the pin's input diode
+proc ::eco_drop_ctrl_delay {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm ctrl_clk] getNet]
+  set delay ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match ctrl_clock_delay_* [[$iterm getInst] getName]]} {
+      set delay [$iterm getInst]
+    }
+  }
+  if {$delay eq ""} {
+    return ""
+  }
+  set out_net [[$delay findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set name [$delay getName]
+  odb::dbInst_destroy $delay
+  foreach iterm $loads {
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $out_net
+  return $name
+}
+proc ::eco_ctrl_balance {} {
+  set block [ord::get_db_block]
+  set crossing [::clock_latency::crossing_registers core_clk ctrl_clk]
+  set core [::clock_latency::register_mean core_clk slow $crossing]
+  set control [::clock_latency::register_mean ctrl_clk slow]
+  set gap [expr {$core - $control}]
+  set first ""
+  foreach iterm [[[$block findBTerm ctrl_clk] getNet] getITerms] {
+    if {[string match ctrl_clock_delay_* [[$iterm getInst] getName]]} {
+      set first [[$iterm getInst] getName]
+    }
+  }
+  if {$first eq ""} {
+    utl::info FLW 954 [format "eco: ctrl_clk %.3f ns from the crossing registers at slow, no delay chain" $gap]
+    return
+  }
+  set step [expr {[::clock_latency::pin $first/X ctrl_clk slow] - [::clock_latency::pin $first/A ctrl_clk slow]}]
+  set count [expr {abs($gap) > $::eco_ctrl_window && $step > 0.0 ? int(round(abs($gap) / $step)) : 0}]
+  utl::info FLW 954 [format "eco: ctrl_clk registers %.3f ns, crossing core_clk registers %.3f ns at slow, gap %.3f ns, %.3f ns a delay buffer, %d to %s" \
+    $control $core $gap $step $count [expr {$gap < 0 ? "take out" : "add"}]]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set i 0} {$i < $count && $i < 4} {incr i} {
+    if {$gap < 0} {
+      set name [::eco_drop_ctrl_delay]
+      if {$name eq ""} break
+      utl::info FLW 954 "eco: ctrl_clk delay buffer $name taken out"
+    } else {
+      set loads {}
+      foreach iterm [[[$block findBTerm ctrl_clk] getNet] getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set box [[$block findBTerm ctrl_clk] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 16}]] \
+        -buffer_name ctrl_clock_delay_eco_$i
+      utl::info FLW 954 "eco: ctrl_clk delay buffer added"
+    }
+  }
+}
+::eco_ctrl_balance
+
 # The tree stage marks the blend loop's nets do-not-touch so that no repair
 # buffers them (cts_loop.tcl). That also kept hold repair from a scan path
 # that leaves the loop (u_lane1.wr_data[4] to add_amp[11], -0.201 ns at fast
