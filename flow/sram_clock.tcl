@@ -58,45 +58,12 @@ dict for {channel pins} $channels {
   set buffer [::clock_buffer sram_clock_${channel}_buffer sg13g2_buf_4 $x $y]
   set net [::clock_net sram_clock_$channel]
   [$buffer findITerm X] connect $net
-
-  # One buffer beside each macro's clock pins, which lie within 30 um of
-  # each other on its edge. The channel's net then joins buffers only and
-  # routes on the branch layers; a channel net that reached the pins of two
-  # macros directly ran on the signal layers, and at global route of run H1
-  # the macro pins spread over 0.25 ns at slow against 0.04 ns on the
-  # tree stage's estimates.
-  set by_macro [dict create]
   foreach pin $pins {
-    dict lappend by_macro [lindex $pin 0] [lindex $pin 1]
-  }
-  dict for {inst_name pin_names} $by_macro {
-    set inst [$block findInst $inst_name]
-    set xs {}
-    set ys {}
-    foreach pin_name $pin_names {
-      set box [[$inst findITerm $pin_name] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set leaf_name sram_clock_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} [regsub {\.u_macro$} $inst_name ""] ""] _]
-    # Just outside the macro's halo, off the edge that holds the pins
-    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set macro_box [$inst getBBox]
-    if {abs($pin_y - [$macro_box yMin]) < abs($pin_y - [$macro_box yMax])} {
-      set leaf_y [expr {[$macro_box yMin] - 12 * $dbu - $::row_height}]
-    } else {
-      set leaf_y [expr {[$macro_box yMax] + 12 * $dbu}]
-    }
-    set leaf [::clock_buffer ${leaf_name}_leaf sg13g2_buf_4 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $leaf_y]
-    [$leaf findITerm A] connect $net
-    set leaf_net [::clock_net ${leaf_name}_net]
-    [$leaf findITerm X] connect $leaf_net
-    foreach pin_name $pin_names {
-      [$inst findITerm $pin_name] connect $leaf_net
-    }
+    lassign $pin inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect $net
   }
   dict lappend column_loads [expr {[string match dwell* $channel] ? "dwell" : "map"}] [list $buffer $macros]
-  utl::info FLW 911 "SRAM clock: $channel buffer drives [dict size $by_macro] macro buffers for [llength $pins] macro clock pins"
+  utl::info FLW 911 "SRAM clock: $channel buffer drives [llength $pins] macro clock pins"
 }
 
 # Put one buffer beside each macro column, between its two channels

@@ -503,7 +503,7 @@ foreach inst [$block getInsts] {
     foreach corner {slow fast} time $times {
       set advance [expr {$mean($corner) - $time}]
       dict lappend advances $corner $advance
-      append line [format " %9.3f" $advance]
+      append line [format " %9.4f" $advance]
     }
     puts $line
   }
@@ -514,7 +514,7 @@ foreach corner {slow fast} {
     puts "FAIL  clock spread: no SRAM clock pin found"
     exit 1
   }
-  puts [format "SRAM clock advance at %s: %.3f to %.3f ns over %d pins" $corner \
+  puts [format "SRAM clock advance at %s: %.4f to %.4f ns over %d pins" $corner \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
