@@ -168,6 +168,7 @@ proc ::eco_input_pins {net} {
 # (u_dwell.u_dwell_a1.dout_q[40] and [33], each driving a 430 um net) came
 # out at 0.325 and 0.312 pF against 0.30 pF in sign-off.
 set ::eco_limit_margin 0.10
+set ::eco_macro_inputs [dict create]
 proc ::eco_limit_drivers {} {
   set file $::env(REPORTS_DIR)/5_4_eco_repair_limits.rpt
   report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 > $file
@@ -192,6 +193,13 @@ proc ::eco_limit_drivers {} {
     }
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL"} continue
+    # A macro input takes a buffer of its own beside the macro: upsizing a
+    # driver far away left u_tile1_even's B_MEN at 0.3812 ns against its
+    # 0.38 ns limit at fast in run H1's sign-off, at the end of a long wire
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set ::eco_macro_inputs $name $iterm
+      continue
+    }
     if {![$iterm isOutputSignal]} {
       set net [$iterm getNet]
       set iterm ""
@@ -211,6 +219,22 @@ proc ::eco_limit_drivers {} {
     dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
   }
   utl::info FLW 949 "eco: [dict size $drivers] drivers of limit misses, $near of them within [expr {round(100 * $::eco_limit_margin)}]% of the limit only"
+  set macro_buffers 0
+  dict for {name iterm} $::eco_macro_inputs {
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    if {[$box yMin] + [$box yMax] > [$macro_box yMin] + [$macro_box yMax]} {
+      set y [expr {double([$macro_box yMax]) / $dbu + 5}]
+    } else {
+      set y [expr {double([$macro_box yMin]) / $dbu - 5}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [string map {\\ {}} $name]] \
+      -location [list [expr {double([$box xMin]) / $dbu}] $y] \
+      -buffer_name eco_macro_input_buffer_$macro_buffers
+    incr macro_buffers
+  }
+  utl::info FLW 955 "eco: $macro_buffers buffers beside macro inputs with limit misses"
   set upsized 0
   set buffered 0
   dict for {name iterm} $drivers {
