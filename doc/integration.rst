@@ -7,12 +7,13 @@ time it. Ports and registers are in :doc:`interface`, the function in
 :doc:`specification`.
 
 Unless a figure names another source, it comes from the final database of
-commit 92a586f's flow, with the views of commit d680d78: the routed database
-with the ECO that the flow accepted (run G in the run record *Closure, third
-round*). The whole sign-off run of that database (``signoff run
-signoff/dbs.toml --record``) passed every check: SIGNOFF PASS. Release 1.0
-(commit 994885f) is the earlier database of commit e96e937's flow; its
-figures are in the run record *Closure, second round*.
+commit da2aa5e's flow, with the views built from it: the routed database
+with the ECO that the flow accepted (run H7 in the run record *Closure,
+fourth round*). The whole sign-off run of that database (``signoff run
+signoff/dbs.toml --record``) is recorded there and in the README. Release
+1.1 (commit 53b1696) is the database of commit 92a586f's flow (run G, run
+record *Closure, third round*), and release 1.0 (commit 994885f) that of
+commit e96e937's flow (run record *Closure, second round*).
 
 Views
 -----
@@ -72,7 +73,7 @@ capacitance by 1.12 and 0.88 through the SPEF capacitance unit, and leave the
 resistance unchanged. Note that the flow's own ``6_final.spef`` is written
 before the renaming and must not be used, because a net whose cell is renamed
 then loses its annotation. Four clock buffer nets lost theirs on the routed
-database of commit fcbc2be. The final database of commit 92a586f's flow
+database of commit fcbc2be. The final database of commit da2aa5e's flow
 needed no renaming.
 
 The constraint files are the block's constraints as OpenSTA reads them on
@@ -96,8 +97,8 @@ must allow for it:
 * The 5% derate. ``write_timing_model`` ignores ``set_timing_derate``, so the
   arcs are nominal. Derate the clock-to-output arcs as you derate any cell.
   The setup and hold constraints at the inputs cannot be derated this way.
-  They are optimistic by up to 0.32 ns at slow and 0.11 ns at fast on the
-  final database of commit 92a586f's flow (see `Read-back of the views`_).
+  They are optimistic by up to 0.29 ns at slow and 0.09 ns at fast on the
+  final database of commit da2aa5e's flow (see `Read-back of the views`_).
 * The dependence of the input constraints on the input and clock slew. They
   are single values, taken with the ``sg13g2_buf_4`` driver of the block's
   constraints at each data input and an ideal edge at each clock pin.
@@ -117,7 +118,8 @@ apart from a clearance of the layer's spacing around each pin. TopMetal2 is
 free for you over the whole block, and the abstract draws nothing on it.
 
 Each signal pin of the abstract carries the antenna areas of its net inside
-the block, written from the final database. ``ANTENNAGATEAREA`` is the gate
+the block, written from the final database (the figures below are those of
+commit da2aa5e's flow). ``ANTENNAGATEAREA`` is the gate
 area of the cell inputs on the net, and ``ANTENNADIFFAREA`` the diffusion of
 its driver or of the ``sg13g2_antennanp`` diode that is placed beside every
 input. Both are sums of the kit's figures for those cell pins. A data input
@@ -207,7 +209,7 @@ are clocked that much later than the block's clock pin. The mean below counts
 from the clock edge at the pin, with the ``sg13g2_buf_4`` driver of the
 constraints ahead of it. The spread is the largest distance of a port
 register from the mean. The figures come from the ``clocks`` check of the
-whole sign-off run of the final database of commit 92a586f's flow.
+whole sign-off run of the final database of commit da2aa5e's flow.
 
 .. list-table::
    :header-rows: 1
@@ -219,26 +221,26 @@ whole sign-off run of the final database of commit 92a586f's flow.
      - Port registers
    * - ``core_clk``
      - slow
-     - 2.036
-     - 0.249
+     - 1.994
+     - 0.216
      - 407
    * - ``core_clk``
      - fast
-     - 0.871
-     - 0.097
+     - 0.876
+     - 0.093
      - 407
    * - ``ctrl_clk``
      - slow
-     - 2.348
-     - 0.011
+     - 1.978
+     - 0.010
      - 63
    * - ``ctrl_clk``
      - fast
-     - 0.964
-     - 0.009
+     - 0.825
+     - 0.011
      - 63
 
-The timing models of the final database of commit 92a586f's flow give the insertion
+The timing models of the final database of commit da2aa5e's flow give the insertion
 delay of the rising edge from an ideal edge at the clock pin over all sinks,
 the SRAM clock pins included.
 
@@ -251,28 +253,28 @@ the SRAM clock pins included.
      - ``max_clock_tree_path`` (ns)
    * - ``core_clk``
      - slow
-     - 1.003
-     - 2.383
+     - 0.898
+     - 2.342
    * - ``core_clk``
      - fast
-     - 0.432
-     - 1.087
+     - 0.398
+     - 1.090
    * - ``ctrl_clk``
      - slow
-     - 2.297
-     - 2.323
+     - 1.928
+     - 1.952
    * - ``ctrl_clk``
      - fast
-     - 0.945
-     - 0.961
+     - 0.805
+     - 0.825
 
 The minimum of ``core_clk`` is the SRAM clock branch, which clocks the macros
-before the registers by design. The final stage's report
-(``6_final_timing.txt``) of the database of commit 92a586f's flow puts the
-macro clock pins 0.583 to 0.714 ns ahead of the mean register arrival at slow
-and 0.238 to 0.323 ns at fast. That is below the specification's 0.7 to 1.0
-ns at slow at 10 of the 12 pins (open in the README); the macro input hold
-is met with +0.178 ns at fast.
+before the registers by design. ``make clock-spread`` on the final database
+of commit da2aa5e's flow puts the 24 macro clock pins 0.7005 to 0.8107 ns
+ahead of the mean register arrival at slow, within the specification's 0.7
+to 1.0 ns, and 0.320 to 0.384 ns at fast. The final stage's report gives the
+macro input hold +0.051 ns at fast, and the read and write paths +1.197 and
++1.177 ns at slow.
 
 Supply
 ------
@@ -288,7 +290,7 @@ That gives 341 feed points on each rail. ``scripts/power_sources.tcl`` writes
 them from the placed database into ``signoff/dbs.power.toml``.
 
 On these feed points the whole sign-off run of the final database of commit
-92a586f's flow measured a static drop of 0.14% on VDD and 0.15% on VSS at
+da2aa5e's flow measured a static drop of 0.16% on VDD and 0.15% on VSS at
 the typical corner, against
 the specification's limit of 3% per rail. A sparser chip grid raises the block's
 drop. Your own drop down to the crossings adds to the block's, so the 3% is
@@ -364,8 +366,8 @@ release it.
 With a read latency of three rising edges, the read-back path from the dwell
 column to ``bist_dout`` missed setup by 1.569 ns at slow in the first whole
 sign-off run. The fourth edge is a register beside each macro column on that
-path. In the whole sign-off run of the database of commit 92a586f's flow
-every path meets setup at every corner (worst +0.265 ns at slow, on another
+path. In the whole sign-off run of the database of commit da2aa5e's flow
+every path meets setup at every corner (worst +0.290 ns at slow, on another
 path).
 
 Scan test
@@ -394,14 +396,14 @@ are held low.
      - 295
 
 The chains hold all 5,433 flip-flops. The lengths come from the scan shift
-simulation (``make check-scan``) on the final database of commit 92a586f's
+simulation (``make check-scan``) on the final database of commit da2aa5e's
 flow.
 Shift at up to 20 MHz, as ``dbs_shift.sdc`` gives: both clocks at 50 ns with
 rising edges aligned, ``test_mode`` and ``scan_en`` at 1, and 20 ns input and
 output budgets on every port against its clock (the scan ports against
 both). Uncertainty and derate are those of the functional mode. Its worst hold
-slack in the whole sign-off run of the database of commit 92a586f's flow was
-+0.163 ns at slow and +0.052 ns at fast, so keep the skew between your scan
+slack in the whole sign-off run of the database of commit da2aa5e's flow was
++0.141 ns at slow and +0.043 ns at fast, so keep the skew between your scan
 launch and the block's clock pins small.
 
 Read-back of the views
@@ -426,7 +428,7 @@ handoff-readback-fails`` shows the comparison failing on a slow model whose
 setup constraint at ``s_axis_tdata[0]`` was lengthened by 1 ns.
 
 The differences below are the views' slack less the block's own, from the
-final database of commit 92a586f's flow (``make handoff-readback``). A
+final database of commit da2aa5e's flow (``make handoff-readback``). A
 positive difference means that the views are optimistic.
 
 .. list-table::
@@ -440,49 +442,49 @@ positive difference means that the views are optimistic.
    * - slow
      - setup at inputs
      - 237
-     - -0.082 (``bist_din[52]``)
-     - +0.173 (``scan_in[15]``)
+     - -0.101 (``bist_din[37]``)
+     - +0.151 (``s_axis_tvalid``)
    * - slow
      - hold at inputs
      - 237
-     - +0.169 (``s_axil_bready``)
-     - +0.315 (``scan_in[9]``)
+     - +0.145 (``s_axil_wstrb[2]``)
+     - +0.283 (``scan_in[14]``)
    * - slow
      - setup at outputs
      - 179
-     - -0.032 (``scan_out[15]``)
-     - +0.108 (``scan_out[14]``)
+     - -0.023 (``s_axil_rdata[14]``)
+     - +0.081 (``scan_out[1]``)
    * - slow
      - hold at outputs
      - 179
-     - -0.099 (``scan_out[0]``)
-     - +0.028 (``scan_out[15]``)
+     - -0.074 (``scan_out[0]``)
+     - +0.016 (``s_axil_rdata[14]``)
    * - fast
      - setup at inputs
      - 237
-     - +0.001 (``bist_din[52]``)
-     - +0.076 (``scan_in[15]``)
+     - -0.001 (``bist_din[37]``)
+     - +0.089 (``s_axis_tvalid``)
    * - fast
      - hold at inputs
      - 237
-     - +0.055 (``bist_din[61]``)
-     - +0.104 (``scan_in[9]``)
+     - +0.043 (``bist_din[7]``)
+     - +0.088 (``scan_in[11]``)
    * - fast
      - setup at outputs
      - 179
-     - -0.016 (``scan_out[15]``)
-     - +0.013 (``scan_out[1]``)
+     - -0.021 (``bist_ack``)
+     - +0.001 (``scan_out[15]``)
    * - fast
      - hold at outputs
      - 179
-     - -0.012 (``scan_out[0]``)
-     - +0.016 (``scan_out[15]``)
+     - -0.002 (``scan_out[15]``)
+     - +0.017 (``bist_ack``)
 
-The outputs agree within 0.11 ns, because their clock-to-output arcs are
+The outputs agree within 0.09 ns, because their clock-to-output arcs are
 derated in the wrapper as in the block. The inputs are optimistic, most of
 all for hold, because their constraints carry no derate. The largest hold
 differences are at the scan inputs, whose paths carry long hold delay chains.
-Keep a hold slack of at least 0.32 ns at slow and 0.11 ns at fast at the
+Keep a hold slack of at least 0.29 ns at slow and 0.09 ns at fast at the
 block's inputs when you time with the models, or time those inputs flat with
 the netlist and the parasitics. The 34 ports without a timed path (both
 clocks, ``test_mode``, ``scan_en``, the 19 unread inputs and the 11 constant

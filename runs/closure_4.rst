@@ -135,8 +135,8 @@ Both widened the spread, and neither is in the flow. In H3 the earliest 5%
 were all ungated registers with a detour of 3.50, and the gated registers
 of FFT stage 2 and the pipeline stayed late. ``-balance_levels``, which the
 tree builder's documentation offers for gated trees, is obsolete in this
-OpenROAD (CTS-0132) and changed nothing. The spread target of 0.50 ns stays
-open; see the end of this record.
+OpenROAD (CTS-0132) and changed nothing (its tree-stage log lines equalled
+H1's). The spread target of 0.50 ns stays open; see the end of this record.
 
 Clock layers, rule and estimates
 --------------------------------
@@ -266,12 +266,31 @@ SRAM advance is 0.700 to 0.808 ns at slow over the 24 pins, from 0.772 to
 0.11 ns lower than estimated. The ctrl_clk registers arrive 0.064 ns after
 the crossing core_clk registers at slow and 0.017 ns before them at fast.
 
-The map tiles' pins were the lowest because each channel buffer drove the
-clock pins of two macros directly, on a net that the router keeps on the
-signal layers: at H1's global route the macro pins spread over 0.25 ns at
-slow, against 0.04 ns on the tree stage's estimates. Run H4 gives each
-macro a buffer beside its clock pins (they lie within 30 um of one another),
-so that the channel nets join buffers only and route on the branch layers.
+The map tiles' pins were the lowest: each channel buffer drove the clock
+pins of two macros directly, on a net that the router keeps on the signal
+layers, and at H1's global route the macro pins spread over 0.25 ns at
+slow, against 0.04 ns on the tree stage's estimates. Run H4 gave each macro
+a buffer beside its clock pins (they lie within 30 um of one another), so
+that the channel nets joined buffers only and routed on the branch layers.
+Its final database had an SRAM advance of 0.751 to 0.899 ns at slow, but
+ctrl_clk 0.161 ns after the crossing registers (flow's final report), and
+sign-off gave it +0.147 ns of setup at slow (``signoff run --only slack`` on
+its final database), on the clutter-lock divider
+(``u_clutter_lock.divisor_triple[0]`` to ``remainder[24]``), whose capture
+clock arrived 0.20 ns before its launch clock. That is below release 1.1's
++0.265 ns, which this round must keep, so the macro buffers are not in the
+flow. Run H6 added to H4 a step in the ECO that measures ctrl_clk on the
+extracted parasitics and takes a delay buffer out at the pin per 0.110 ns
+of offset (tried on H4's routed database in a scratch session: 0.151 ns
+late before, 0.038 ns late after one buffer out). It was stopped in
+detailed routing once H4's setup figure was known, and the step is not in
+the flow either.
+
+The ctrl_clk delay chain reads about 0.10 ns later once routed than on the
+tree stage's estimates, in H1 (0.040 ns early at the tree stage, 0.064 ns
+late on the final database) and H4 (0.055 ns late, 0.161 ns late) alike,
+and so did run G's (0.199 ns late, 0.389 ns late). H1 ends within the
+0.10 ns asked for; the chain's drift itself is not mended.
 
 Blend-loop step
 ---------------
@@ -328,4 +347,147 @@ Runs
      - H1 with a buffer beside each macro's clock pins
      - 0.941 ns; SRAM 0.839 to 0.859 ns; ctrl_clk 0.055 ns after the
        crossing registers
-     - RUN_H4_ROUTED
+     - final: setup +0.147 ns slow in sign-off; SRAM 0.751 to 0.899 ns;
+       ctrl_clk 0.161 ns after; spread 0.922 ns (flow's report)
+   * - H6
+     - H4 with the ctrl_clk step in the ECO
+     - (H4's tree)
+     - stopped in detailed routing
+
+Whole sign-off run of run H1
+----------------------------
+
+The views were rebuilt from H1's final database (``make views``), with the
+antenna figures in the LEF. ``signoff run signoff/dbs.toml --record -j 6``
+on that database and those views, in H1's build folder, ended in SIGNOFF
+FAIL: 29 checks passed, ``electrical`` failed, and frozen, levels, faults
+and record were not applicable (DRC 2,126 s of the run). The one failure is
+a slew at a macro input at fast, in func and shift alike:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 169 s
+           fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_map_tiles.u_tile1_even.u_macro/B_MEN 0.3812 ns (at most 0.38)
+           fail slew/shift/fast_1p32V_m40C: 1 pins over; worst u_map_tiles.u_tile1_even.u_macro/B_MEN 0.3812 ns (at most 0.38)
+
+The ECO had found that pin at 0.94 ns against the slow limit of 0.595 ns
+and upsized its driver, a buffer about 300 um away at the end of the
+channel; at fast the pin's limit is 0.38 ns. Figures of the run
+(``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run G (release 1.1)
+     - Run H1
+   * - Setup, func, slow / typical / fast
+     - +0.265 / +1.856 / +2.549 ns
+     - +0.286 / +2.011 / +2.554 ns
+   * - Setup, shift, slow
+     - +23.700 ns
+     - +24.426 ns
+   * - Hold, func, slow / typical / fast
+     - +0.163 / +0.104 / +0.052 ns
+     - +0.113 / +0.077 / +0.043 ns
+   * - Hold, shift, fast
+     - +0.052 ns
+     - +0.043 ns
+   * - Mean clock arrival at slow, core_clk / ctrl_clk
+     - 2.036 / 2.348 ns
+     - 1.994 / 1.978 ns
+   * - Port skew (sign-off ``clocks``)
+     - 0.672 ns
+     - 0.638 ns
+   * - Clock slew at typical
+     - 64.4 ps
+     - 63.9 ps
+   * - Power on the sustained workload, typical
+     - 99.05 mW
+     - 98.32 mW
+   * - of it clock power
+     - 28.96 mW
+     - 28.41 mW
+   * - IR drop, worst rail
+     - 0.15%
+     - 0.16%
+   * - Cell area, placed cells
+     - 886,808 um2, 56,145
+     - 875,294 um2, 55,420
+   * - DRC, LVS, routing, antenna
+     - clean
+     - clean
+
+The project's checks passed on H1's database (``make -k`` of the targets of
+``make signoff-checks``, each bad-input run failing as it should): clock
+report 0.212 ns at slow and 0.093 ns at fast for the worst core_clk port
+register (limit 0.3 ns), blend loop +0.873 ns, scan shift, abstract (44 of
+44 with the antenna rule) and read-back of the views.
+
+Clock cells and hold buffers on the final databases (``make clock-cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Run G
+     - Run H1
+   * - Tree buffers of the tree builder
+     - 997
+     - 996
+   * - Repeaters on long tree nets
+     - 38
+     - 42
+   * - Branch buffers (strips, channels, SRAM)
+     - 232
+     - 232
+   * - Delay buffers (of them ctrl_clk)
+     - 42 (15)
+     - 45 (12)
+   * - Register leaf buffers
+     - 4
+     - 3
+   * - Dummy loads of the tree builder
+     - 367
+     - 367
+   * - Hold buffers
+     - 1,384
+     - 654
+   * - of them functional / scan / port / functional and scan
+     - 953 / 207 / 125 / 92 (and 7 others)
+     - 416 / 180 / 2 / 56
+
+The hold buffers halved. Most of the drop is at the macro inputs (212 in
+run G by the flow's own split, none in H1) and at the ports (125 to 2).
+H1's SRAM advance is larger (0.70 to 0.81 ns against 0.58 to 0.71 ns), and
+the advance covers most of the macro input hold by design; the cause of the
+change at the ports was not analysed. The scan hold buffers fell only from
+207 to 180. Ordering the scan chains by clock branch was not
+tried in this round.
+
+What stays open after this round
+--------------------------------
+
+- Register spread. H1's final database spreads the core_clk registers over
+  0.928 ns at slow and 0.419 ns at fast (``make clock-spread``), against the
+  0.50 ns aimed at; run G had 0.956 and 0.438 ns. The clock layers and the
+  new order did not change the tree's shape, and two attempts at it (gates
+  beside their registers, with and without 200 um buffer spacing) widened
+  it. The late tail is the depth of some gated trees (16 cells on the path
+  against 10) and their detour (3 times the distance). What limits it is the
+  tree builder: it builds each gate's tree on its own, from the gate, and
+  the flow cannot set how deep each one is. A third attempt would build the
+  top of the tree itself (trunks to regions, the tree builder only below
+  them, as ``signoff help closing`` describes for own trunks), or clone each
+  gate beside its groups of registers; the second changes the netlist that
+  the equivalence checks compare.
+- The ctrl_clk delay chain reads about 0.10 ns later routed than estimated.
+  H1 ends within the 0.10 ns asked for (0.064 ns), but by the margin that
+  the tree stage happened to leave; the ECO step of run H6, which measures
+  the chain on the routed wires, was not carried through a whole run.
+- The SRAM advance's lowest pin is at 0.7004 ns on H1's final database,
+  within the range by 0.4 ps. H4, with the macro buffers, gave 0.751 ns but
+  +0.147 ns of setup on the clutter-lock divider, far from the macros; why
+  that path lost 0.14 ns against H1 was not analysed.
+- Scan chains ordered by clock branch, which might cut the 180 scan hold
+  buffers, were not tried.

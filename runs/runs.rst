@@ -270,3 +270,53 @@ files beside this table.
      - SIGNOFF PASS, final SPEF and record equal to run G's; every project check passed
      - 886,808
      - ``closure_3.rst``
+   * - fourth round, run H1
+     - 9547b3c
+     - tree stage on the branch layers, SRAM and ctrl_clk set last; route to final, views, whole sign-off run
+     - +0.286 (sign-off)
+     - 0 (sign-off)
+     - +0.043 at fast (sign-off)
+     - 0
+     - SIGNOFF FAIL on one macro input slew (0.3812 ns against 0.38 ns at fast); DRC and LVS clean
+     - 875,294
+     - ``closure_4.rst``
+   * - fourth round, run H3
+     - b15b474
+     - tree stage, with gates moved to their registers and 200 um tree buffer spacing
+     - +0.153 (tree stage)
+     - 0
+     - +0.044 (tree stage)
+     - -
+     - -
+     - 850,259
+     - ``closure_4.rst``
+   * - fourth round, run H5
+     - 6d2a03a with the gate step of b15b474
+     - tree stage, with gates moved to their registers
+     - +0.153 (tree stage)
+     - 0
+     - +0.060 (tree stage)
+     - -
+     - -
+     - 854,212
+     - ``closure_4.rst``
+   * - fourth round, run H4
+     - 6d2a03a
+     - a buffer beside each macro's clock pins; route to final
+     - +0.147 (sign-off, slack only)
+     - 0
+     - +0.044 at fast (sign-off, slack only)
+     - 0
+     - not run
+     - 874,951 (before the ECO)
+     - ``closure_4.rst``
+   * - fourth round, run H6
+     - c07f468
+     - H4 with a ctrl_clk step in the ECO; stopped in detailed routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure_4.rst``
