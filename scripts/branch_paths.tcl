@@ -22,43 +22,11 @@
 #                 tree stage's 4_cts.odb)
 #   STAGE_RESULTS results folder to read it from (default the build folder's)
 
-set ::stage_database [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts.odb"}]
-set database [expr {[info exists ::env(STAGE_RESULTS)] ? $::env(STAGE_RESULTS) : "build/flow/results/ihp-sg13g2/dbs/base"}]/$::stage_database
-if {![file exists $database]} {
-  puts "FAIL  branch paths: database '$database' does not exist"
-  exit 1
-}
-source [file dirname [info script]]/load_stage.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-set spef [file rootname $database].spef
-if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set source $spef
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates"
-}
-puts "branch paths: $database on $source"
+set ::report_name "branch paths"
+source [file dirname [info script]]/clock_stage.tcl
 
-# Each register's branch is named by the buffer that drives its clock pin,
-# as in clock_branches.tcl
-proc branch_of {pin} {
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] ne "output"} continue
-    set driver [get_full_name $other]
-    if {[regexp {^((west|east)(_channel_\d)?)_clock} $driver -> name]} {
-      return $name
-    }
-    if {[string match sram_clock* $driver]} {
-      return sram
-    }
-    return tree
-  }
-  return none
-}
+# Each register's branch is named by the buffer that drives its clock pin
+source [file dirname [info script]]/clock_branch_table.tcl
 
 # Flip-flops by branch
 set members [dict create]
@@ -68,7 +36,7 @@ foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
   lappend all $cell
-  set branch [branch_of $pin]
+  set branch [::branch_of $pin]
   dict lappend members $branch $cell
   dict set branch_by_cell [get_full_name $cell] $branch
 }

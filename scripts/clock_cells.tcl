@@ -16,32 +16,9 @@
 #                 tree stage's 4_cts.odb)
 #   STAGE_RESULTS results folder to read it from (default the build folder's)
 
-set ::stage_database [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts.odb"}]
-set database [expr {[info exists ::env(STAGE_RESULTS)] ? $::env(STAGE_RESULTS) : "build/flow/results/ihp-sg13g2/dbs/base"}]/$::stage_database
-if {![file exists $database]} {
-  puts "FAIL  clock cells: database '$database' does not exist"
-  exit 1
-}
-source [file dirname [info script]]/load_stage.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-set spef [file rootname $database].spef
-# Read the SPEF for each corner by name. Read once without a corner, it left
-# the fast corner's register mean 0.023 ns early on run G's final database.
-if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set source $spef
-  set routed 1
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates"
-  set routed 0
-}
-source flow/clock_latency.tcl
+set ::report_name "clock cells"
+source [file dirname [info script]]/clock_stage.tcl
 source flow/blend_loop.tcl
-puts "clock cells: $database on $source"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

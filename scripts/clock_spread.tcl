@@ -19,53 +19,16 @@
 #                 tree stage's 4_cts.odb)
 #   STAGE_RESULTS results folder to read it from (default the build folder's)
 
-set ::stage_database [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts.odb"}]
-set database [expr {[info exists ::env(STAGE_RESULTS)] ? $::env(STAGE_RESULTS) : "build/flow/results/ihp-sg13g2/dbs/base"}]/$::stage_database
-if {![file exists $database]} {
-  puts "FAIL  clock spread: database '$database' does not exist"
-  exit 1
-}
-source [file dirname [info script]]/load_stage.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-set spef [file rootname $database].spef
-# Read the SPEF for each corner by name. Read once without a corner, it left
-# the fast corner's register mean 0.023 ns early on run G's final database.
-if {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set source $spef
-  set routed 1
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates"
-  set routed 0
-}
-source flow/clock_latency.tcl
-puts "clock spread: $database on $source"
+set ::report_name "clock spread"
+source [file dirname [info script]]/clock_stage.tcl
 sta::worst_slack_cmd max
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port [$block findBTerm core_clk]
 
-# Each register's branch is named by the buffer that drives its clock pin,
-# as in clock_branches.tcl
-proc branch_of {pin} {
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] ne "output"} continue
-    set driver [get_full_name $other]
-    if {[regexp {^((west|east)(_channel_\d)?)_clock} $driver -> name]} {
-      return $name
-    }
-    if {[string match sram_clock* $driver]} {
-      return sram
-    }
-    return tree
-  }
-  return none
-}
+# Each register's branch is named by the buffer that drives its clock pin
+source [file dirname [info script]]/clock_branch_table.tcl
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -385,7 +348,7 @@ proc describe {register} {
   set leaf_distance [manhattan $register_centre [centre [$leaf getBBox]]]
   set reach [manhattan $port_centre $register_centre]
   set summary [join [lmap {master number} [lsort -stride 2 -index 0 -dictionary -decreasing $masters] {string cat $master " x" $number}]]
-  return [dict create name $name slow $slow fast $fast branch [branch_of $pin] gates $gates \
+  return [dict create name $name slow $slow fast $fast branch [::branch_of $pin] gates $gates \
     leaf [$leaf getName] leaf_master [string map {sg13g2_ {}} [[$leaf getMaster] getName]] \
     leaf_distance [expr {double($leaf_distance) / $dbu}] \
     cells [tcl::mathop::+ {*}[dict values $masters]] masters $summary length [expr {double($length) / $dbu}] \
