@@ -491,3 +491,115 @@ What stays open after this round
   that path lost 0.14 ns against H1 was not analysed.
 - Scan chains ordered by clock branch, which might cut the 180 scan hold
   buffers, were not tried.
+
+Run H7: macro inputs buffered by the ECO
+----------------------------------------
+
+The ECO's limit step (``::eco_limit_drivers`` in ``flow/eco.tcl``) upsized
+the driver of a macro input with a slew miss, wherever that driver was.
+It now puts a buffer beside the macro instead, off the edge that holds the
+pin, for a miss or a value within 10% of the limit (commit da2aa5e). Run H7
+restarts at the detailed route from H1's tree and global route, whose
+inputs are unchanged; its routed database before the ECO equals H1's
+(+0.143 ns setup at slow in the ECO's extraction, as for H1). The ECO added
+12 buffers beside macro inputs, 46 hold buffers and resized 25 cells, and
+its result passed the flow's acceptance (setup at slow +0.306 ns in the
+ECO's extraction, no limit miss).
+
+The views were rebuilt from H7's final database (``make views``), and
+``signoff run signoff/dbs.toml --record -j 6`` on it ended in SIGNOFF PASS:
+30 checks passed; frozen, levels, faults and record not applicable (DRC
+2,170 s). It wrote ``runs/signoff.csv``. Every project check passed on the
+same database (``make -k`` of the targets of ``make signoff-checks``, each
+bad-input run failing as it should). A ``make signoff`` from a clean
+checkout of the commit that holds these views and this record has not been
+run; see the README.
+
+Before and after, release 1.1 (run G) against run H7, both whole sign-off
+runs unless the line names another source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run G (release 1.1)
+     - Run H7
+   * - core_clk register spread, slow / fast (``make clock-spread``)
+     - 0.956 / 0.438 ns
+     - 0.927 / 0.419 ns
+   * - Channel branch drift, tree stage to routed (``make clock-branches``)
+     - +0.080 to +0.209 ns
+     - -0.004 to +0.062 ns (H1's tree stage; H7's final database)
+   * - Strip drift
+     - -0.018 to +0.027 ns
+     - -0.014 to +0.028 ns
+   * - SRAM advance at slow, 24 pins (``make clock-spread``)
+     - 0.583 to 0.714 ns
+     - 0.7005 to 0.8107 ns
+   * - ctrl_clk after the crossing core_clk registers at slow
+     - 0.389 ns
+     - 0.064 ns
+   * - Clock power, typical, sustained workload
+     - 28.96 mW
+     - 28.41 mW
+   * - Total power
+     - 99.05 mW
+     - 98.32 mW
+   * - Tree, repeater, branch, delay, leaf, dummy-load buffers
+     - 997, 38, 232, 42, 4, 367
+     - 996, 42, 232, 45, 3, 367
+   * - Hold buffers (functional, scan, port, mixed)
+     - 1,384 (953, 207, 125, 99)
+     - 654 (416, 180, 2, 56)
+   * - Setup, func, slow / typical / fast
+     - +0.265 / +1.856 / +2.549 ns
+     - +0.290 / +1.999 / +2.545 ns
+   * - Setup, shift, slow
+     - +23.700 ns
+     - +24.421 ns
+   * - Hold, func, slow / typical / fast
+     - +0.163 / +0.104 / +0.052 ns
+     - +0.113 / +0.077 / +0.043 ns
+   * - Hold, shift, slow / typical / fast
+     - +0.163 / +0.104 / +0.052 ns
+     - +0.141 / +0.091 / +0.043 ns
+   * - Blend loop at slow, sign-off / ``make check-blend-loop``
+     - +0.772 / +0.997 ns
+     - +0.640 / +0.875 ns
+   * - Port registers, core_clk, slow / fast (sign-off ``clocks``)
+     - 0.249 / 0.097 ns
+     - 0.216 / 0.093 ns
+   * - Clock report, worst core_clk port register, slow / fast
+     - 0.244 / 0.097 ns
+     - 0.212 / 0.093 ns
+   * - Clock slew at typical
+     - 64.4 ps
+     - 63.5 ps
+   * - Electrical
+     - 19 of 19
+     - 19 of 19 (worst slew at fast 0.224 ns against 0.38 ns)
+   * - IR drop, VDD / VSS
+     - 0.14 / 0.15%
+     - 0.16 / 0.15%
+   * - DRC, LVS
+     - clean; 180,013 instances
+     - clean; 180,298 instances, 55,813 nets, 452 ports
+   * - Cell area, placed cells
+     - 886,808 um2, 56,145
+     - 875,316 um2, 55,432
+   * - Views read back, largest difference slow / fast
+     - +0.315 / +0.104 ns
+     - +0.283 / +0.089 ns
+
+Hold at every corner and the blend loop are lower than in release 1.1 but
+positive, as this round requires. Setup at slow stays above +0.265 ns.
+
+Release run
+-----------
+
+``signoff run signoff/dbs.toml --release -j 6`` on the tree of commit
+50e1598 (run H7's database, views and ``runs/signoff.csv``) ended in
+SIGNOFF PASS: 31 checks passed, the record 20 of 20 against
+``runs/signoff.csv``; frozen, levels and faults not applicable. Its DRC ran
+the kit deck without the extra rule sets, which the release bars leave out
+above 10,000 cells; the ``--record`` run above ran them and passed.
