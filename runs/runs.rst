@@ -320,3 +320,23 @@ files beside this table.
      - -
      - -
      - ``closure_4.rst``
+   * - fourth round, run H7 and whole sign-off
+     - da2aa5e (views and record 50e1598)
+     - H1's tree and global route; ECO buffers macro inputs; route to final, views, whole sign-off run
+     - +0.290 (sign-off)
+     - 0 (sign-off)
+     - +0.043 at fast (sign-off)
+     - 0
+     - 0 (router, sign-off routing); kit DRC clean, LVS clean; SIGNOFF PASS; every project check passed
+     - 875,316
+     - ``closure_4.rst``
+   * - release run of run H7
+     - 50e1598
+     - whole sign-off run with the release bars
+     - +0.290 (sign-off)
+     - 0 (sign-off)
+     - +0.043 at fast (sign-off)
+     - 0
+     - kit DRC clean (without the extra rule sets), LVS clean; SIGNOFF PASS; record 20 of 20
+     - 875,316
+     - ``closure_4.rst``
