@@ -13,89 +13,103 @@ SRAM macros.
 ## Targets and results
 
 The figures come from the whole sign-off run `signoff run signoff/dbs.toml
---record -j 6` on the final database of run G, the flow of commit 92a586f
-(the third closure round: clock branches balanced again after legalization,
-channel branches set before the register mean, and an ECO limit margin),
-with the views of commit d680d78, and from the project's own checks on the
-same database (run record `runs/closure_3.rst`). The database was built in
-the build folder, restarting at the tree stage from the unchanged placement;
-a `make signoff` from a clean checkout of d680d78 rebuilt the same database
-and is recorded under Status. The run ends in SIGNOFF PASS: 30 checks
-passed; frozen, levels, faults and record were not applicable (2,043 s on 6
-jobs, beside another run).
+--record -j 6` on the final database of run H7, the flow of commit da2aa5e
+(the fourth closure round: clock branch nets on Metal4 and Metal5 with their
+own rule, estimates on those layers, the SRAM advance and ctrl_clk set
+against the final register tree, and macro inputs buffered by the ECO),
+with the views of commit 50e1598, and from the project's own checks on the
+same database (run record `runs/closure_4.rst`). The database was built in
+the build folder, restarting at the detailed route from the tree and global
+route of run H1, whose inputs are the same. The run ends in SIGNOFF PASS: 30 checks passed; frozen, levels, faults and record were not applicable
+(6 jobs, beside other runs; its DRC took 2,170 s).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Setup, func, at slow (1.08 V, 125 C), 8.695 ns, 5% OCV, 0.26 ns uncertainty | slack at least 0 | +0.265 ns; typical +1.856 ns, fast +2.549 ns | closed |
-| Hold, func, at slow, typical and fast | slack at least 0 | +0.163, +0.104 and +0.052 ns | closed |
-| Shift mode, 20 MHz | slack at least 0 | setup +23.700 ns at slow; hold +0.163, +0.104 and +0.052 ns | closed |
-| Blend loop (`blend_loop` group) at slow | positive slack | +0.772 ns in sign-off, +0.997 ns in `make check-blend-loop`; no hold delay inside the loop | closed |
+| Setup, func, at slow (1.08 V, 125 C), 8.695 ns, 5% OCV, 0.26 ns uncertainty | slack at least 0 | +0.290 ns; typical +1.999 ns, fast +2.545 ns | closed |
+| Hold, func, at slow, typical and fast | slack at least 0 | +0.113, +0.077 and +0.043 ns | closed |
+| Shift mode, 20 MHz | slack at least 0 | setup +24.421 ns at slow; hold +0.141, +0.091 and +0.043 ns | closed |
+| Blend loop (`blend_loop` group) at slow | positive slack | +0.640 ns in sign-off, +0.875 ns in `make check-blend-loop`; no hold delay inside the loop | closed |
 | Throughput | at most 2,112 cycles per subpatch | 2,105 cycles with 2 lanes; clutter-lock turnaround 57 cycles | closed |
-| Port registers against the mean clock arrival | within 0.5 ns (with macros) in sign-off; 0.3 ns in the project's clock report | sign-off `clocks`: core_clk 0.249 ns at slow, 0.097 ns at fast; clock report: 0.244 ns at slow, 0.097 ns at fast, no register over 0.3 ns | closed |
-| Clock pin slew at typical | at most 150 ps | 64 ps, sign-off `clocks` 16 of 16 | closed |
+| Port registers against the mean clock arrival | within 0.5 ns (with macros) in sign-off; 0.3 ns in the project's clock report | sign-off `clocks`: core_clk 0.216 ns at slow, 0.093 ns at fast; clock report: 0.212 ns at slow, 0.093 ns at fast, no register over 0.3 ns | closed |
+| Clock pin slew at typical | at most 150 ps | 63.5 ps, sign-off `clocks` 16 of 16 | closed |
 | Slew, capacitance and fanout | Liberty limits, fanout 8 | none over at any corner (`electrical` 19 of 19); every port buffered | closed |
-| SRAM clock advance | 0.7 to 1.0 ns at slow | 0.583 to 0.714 ns (final stage's report, flow parasitics); macro input hold +0.178 ns at fast, read and write paths +1.055 and +1.237 ns at slow | open: below 0.7 ns at 10 of 12 pins |
-| ctrl_clk balanced to the core_clk registers it exchanges data with | balanced at the tree stage | ctrl_clk 0.389 ns after them at slow (final stage's report); the paths meet setup and hold in sign-off | open: balance lost after the branches were balanced again |
-| Power on the sustained workload, typical corner | not limited | 99.05 mW (clock 29.0 mW, macros 24.9 mW) over the sustained window of the workload run | recorded |
-| Static IR drop per rail | at most 3% | 0.14% on VDD, 0.15% on VSS, fed at the 341 assumed chip strap crossings of each rail | closed |
+| SRAM clock advance | 0.7 to 1.0 ns at slow, every macro clock pin | 0.7005 to 0.8107 ns over the 24 pins (`make clock-spread`); macro input hold +0.051 ns at fast, read and write paths +1.197 and +1.177 ns at slow (final stage's report) | closed, by 1 ps at the lowest pin |
+| ctrl_clk against the core_clk registers it exchanges data with | within 0.10 ns at slow | 0.064 ns after them at slow, 0.017 ns before them at fast (`make clock-spread`) | closed |
+| core_clk register spread | 0.50 ns at slow (aim of this round) | 0.927 ns at slow, 0.419 ns at fast (`make clock-spread`); release 1.1: 0.956 and 0.438 ns | open |
+| Power on the sustained workload, typical corner | not limited; clock power below release 1.1's 29.0 mW | 98.32 mW (clock 28.41 mW, macros 24.87 mW) over the sustained window of the workload run | closed |
+| Static IR drop per rail | at most 3% | 0.16% on VDD, 0.15% on VSS, fed at the 341 assumed chip strap crossings of each rail | closed |
 | Outline | 2,353.44 x 1,568.70 um, at most 3,691,842 um2 | 3,691,841 um2 (goal `die_area_um2` passes) | closed |
-| Utilization | 54% at the start | 59.8% of the rows and macros after route (final stage's report) | recorded |
-| Routing | no violation, Metal1 to Metal5, supply on TopMetal1 | sign-off `routing` 6 of 6; antenna check passes | closed |
-| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (862 rules, 3 of 3 items); LVS clean (180,013 instances, 56,525 nets, 452 ports) | closed |
-| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,537 logic cells; 56,145 cells placed (final stage's report) | closed |
-| Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,433 scan flip-flops and shift correctly (`make check-scan`, 72 of 72) | closed |
+| Utilization | 54% at the start | 59.5% of the rows and macros after route (final stage's report) | recorded |
+| Routing | no violation, Metal1 to Metal5, supply on TopMetal1 | sign-off `routing` 6 of 6; antenna check passes; branch clock nets on Metal4 and Metal5 with double spacing | closed |
+| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (3 of 3 items); LVS clean (180,298 instances, 55,813 nets, 452 ports) | closed |
+| Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,537 logic cells; 55,432 cells placed | closed |
+| Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,433 scan flip-flops and shift correctly (`make check-scan`) | closed |
 | Function | bit-exact against the model | 15 of 15 bench items; gate-level simulation 22 of 22 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | closed |
 | Coverage | 90% of lines and branches | 100% and 100% | closed |
 | Equivalence | final netlist against synthesis and RTL | 6 of 6 items | closed |
-| Hand-off views | rebuilt from the final database | `rebuilt` 4 of 4; LEF check 43 of 43; views within 0.315 ns of the block at slow and 0.104 ns at fast at every port | closed |
+| Hand-off views | rebuilt from the final database; antenna figures in the LEF | `rebuilt` 4 of 4; LEF check 44 of 44 with the antenna figures; views within 0.283 ns of the block at slow and 0.089 ns at fast at every port | closed |
 | Record | `runs/signoff.csv` | 18 figures of the `--record` run | closed |
 
 ## Status
 
-Signed off: the final database of run G passes every check of `signoff run
-signoff/dbs.toml` (SIGNOFF PASS, above), every project check passes, each
-with its failing run on a bad input (`make signoff-checks`), and
-`signoff/pending` is empty. A clean clone of commit d680d78 (run G's flow
-and views) ran `make signoff SIGNOFF_FLAGS=--record` once from an empty
-build folder: exit status 0 after 7,254 s (2 h 01 min, with other runs on
-the machine for part of it), SIGNOFF PASS with 30 checks, the lock
-compared, every project check passed, the same final SPEF as run G, and the
-same `runs/signoff.csv` as committed. Closed in this round: the project's
-clock report at slow (0.347 ns before, 0.244 ns now). Two causes were found
-and fixed: the column channels' branches drift later against the register
-mean once routed, and every branch's delay chain gained wire when its
-buffers were legalized. The second made the tree stage move 66 input
-registers onto a strip net in run E.
+Run H7's final database, built by the flow of commit da2aa5e in the build
+folder, passes every check of `signoff run signoff/dbs.toml` (SIGNOFF PASS,
+above) and every project check, each with its failing run on a bad input
+(`make signoff-checks`). Its views and `runs/signoff.csv` are in commit
+50e1598. The testbench and its pending list are now part of the lock, and
+the lock check passes with its three items; the pending list,
+`tb/pending`, holds only the locked row that lets items stand open while
+a release after 1.1 is built.
+
+Closed in this round (run record `runs/closure_4.rst`): the SRAM clock
+advance, 0.7005 to 0.8107 ns at slow at all 24 macro clock pins (0.583 to
+0.714 ns in release 1.1), and the ctrl_clk balance, 0.064 ns from the
+crossing core_clk registers (0.389 ns). Both are now set after the last
+balance of the register branches, and measured again once legalized. The
+clock tree's branch nets route on Metal4 and Metal5 with a rule of their
+own, the tree stage estimates on those layers, and the channel branches
+drift 0.00 to 0.06 ns between the tree stage and the routed block (0.08 to
+0.21 ns before), so the empirical channel target of -0.15 ns is gone.
+Clock power is 28.41 mW (28.96 mW before) and the hold buffers 654 (1,384).
+The hand-off LEF now carries each pin's antenna figures.
+
+Release 1.2 is not declared. Commit 50e1598 holds the flow, views and
+record of run H7, and `signoff run signoff/dbs.toml --release` on that tree
+ended in SIGNOFF PASS with the release bars: 31 checks, the record compared
+against `runs/signoff.csv` (20 of 20); its DRC left out the extra rule
+sets above 10,000 cells, as the release bars do, and the `--record` run ran
+them and passed. A `make signoff` from a clean checkout of that commit with an
+empty build folder, which a release needs, has not been run. A clean clone of commit da2aa5e, whose flow equals that of 50e1598, was started with an empty build folder during this round (`make signoff SIGNOFF_FLAGS=--record`); it did not finish before this commit, and its result is not part of it.
 
 Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
-builds (run G), with its views and `runs/signoff.csv`. `signoff run
-signoff/dbs.toml --release -j 6` on that tree ended in SIGNOFF PASS (31
-checks, the record compared against `runs/signoff.csv`, 951 s). Its DRC ran
-the kit deck without its extra rule sets, which the release bars leave out
-above 10,000 cells; the `--record` run ran them and passed. The clean
-checkout above is of d680d78; from there to 53b1696 only the record,
-documents and a report script changed, none of which the flow reads.
-
-Release 1.0 is commit 994885f, the flow of commit e96e937 (run D). A clean
-clone of 0375aec (that flow, with `SIGNOFF_FLAGS` added to the Makefile)
-ran `make signoff SIGNOFF_FLAGS=--record` in 9,156 s: it rebuilt run D's
-database and views, sign-off passed (29 checks; the lock check was not
-applicable there), and the project's clock report failed, as release 1.0
-records (12 port registers over 0.3 ns at slow).
+builds (run G), with its views and `runs/signoff.csv`, signed off with
+`signoff run signoff/dbs.toml --release` (SIGNOFF PASS, 31 checks). Release
+1.0 is commit 994885f, the flow of commit e96e937 (run D). Both are
+described in the run records `runs/closure_3.rst` and `runs/closure_2.rst`.
 
 Open:
 
-- The SRAM clock advance at slow is 0.583 to 0.714 ns, below the
-  specification's 0.7 to 1.0 ns at 10 of the 12 macro clock pins.
-  `sram_clock.tcl` sets it before the strips and channels are balanced, and
-  they moved the register mean about 0.1 ns earlier. The macro paths it
-  serves are met.
-- The ctrl_clk registers arrive 0.389 ns after the core_clk registers that
-  exchange data with them at slow. `ctrl_clock.tcl` balances ctrl_clk
-  before the branches are balanced again. Those paths meet timing in
-  sign-off, and the constraints already carry 0.3 ns of pin-to-pin skew
-  between the clocks.
+- core_clk register spread: 0.927 ns at slow against the 0.50 ns aimed
+  at. The late registers sit behind clock gates whose trees the tree
+  builder builds from the gate, up to 16 cells and three times the distance
+  from the clock pin. Two attempts (gates moved beside their registers,
+  with and without 200 um between tree buffers) widened the spread and are
+  not in the flow; a third, a trunk of the flow's own above the tree
+  builder, was not tried.
+- The SRAM advance's lowest pin lies 0.5 ps inside the 0.7 ns bound, and
+  the ctrl_clk delay chain reads about 0.10 ns later routed than on the tree
+  stage's estimates. Run H4 (a buffer beside each macro's clock pins) gave
+  0.751 ns but +0.147 ns of sign-off setup at slow, and an ECO step that
+  measures ctrl_clk on the routed wires (run H6) was not carried through a
+  whole run.
+- Hold at every corner and the blend loop are positive but lower than in
+  release 1.1 (hold +0.043 against +0.052 ns at fast; blend loop +0.640
+  against +0.772 ns in sign-off).
+- Scan chains ordered by clock branch, which might cut the 180 scan hold
+  buffers, were not tried.
+- Release 1.2: the clean-checkout `make signoff` of commit 50e1598 and the
+  declaration.
 
 ## Using the repository
 
@@ -108,14 +122,18 @@ which judges every result of the flow.
 |---|---|
 | `make ci` | the test command: RTL testbench and mutants, model self-check, four-state reset check, flow through global placement with its checks, early sign-off, floorplan check on a bad layout |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement |
-| `make route` | clock trees with the SRAM, strip, channel and control branches, global route, detailed route with the ECO in the same session |
+| `make route` | clock trees with the strip, channel, SRAM and control branches, global route, detailed route with the ECO in the same session |
 | `make final` | the ECO's acceptance and fill, then the final database, netlist and GDS |
-| `make handoff` | GDS, netlist, LEF, Liberty at slow and fast, SPEF at slow, typical and fast, SDC of each mode and pin order in `build/handoff/` |
+| `make handoff` | GDS, netlist, LEF with antenna figures, Liberty at slow and fast, SPEF at slow, typical and fast, SDC of each mode and pin order in `build/handoff/` |
 | `make views` | the hand-off, then the LEF, both Liberty models and the pin order copied into `views/` |
 | `make signoff` | the whole block to the hand-off views, then `signoff run signoff/dbs.toml` and the project's own checks; it fails at the end if either failed. `SIGNOFF_FLAGS=--record` writes runs/signoff.csv from the run |
-| `make clock-branches` | each core_clk branch's arrival against the register mean, at the tree stage and on the final database |
 | `make signoff-checks` | the project's own checks: floorplan, scan shift, blend loop, clocks, abstract and read-back of the views, each with its run on a bad input |
+| `make clock-branches` | each core_clk branch's arrival against the register mean, at the tree stage and on the final database |
+| `make clock-spread` | the spread of core_clk register arrivals, the clock paths of the earliest and latest 5%, the SRAM advance of every macro clock pin and the ctrl_clk offset |
+| `make clock-cells` | tree, branch, delay, dummy-load and hold buffers by kind, hold buffers by endpoint, clock wire by layer |
+| `make branch-paths` | the worst setup and hold paths into and out of each strip and channel branch |
 
+The four reports take `STAGE_RESULTS` to read another results folder.
 Each flow stage reruns only when the content of its inputs changes
 (`scripts/flow_stage.py`). `build/` is where every result lands, and nothing
 in it is committed.
