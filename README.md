@@ -33,7 +33,7 @@ route of run H1, whose inputs are the same. The run ends in SIGNOFF PASS: 30 che
 | Port registers against the mean clock arrival | within 0.5 ns (with macros) in sign-off; 0.3 ns in the project's clock report | sign-off `clocks`: core_clk 0.216 ns at slow, 0.093 ns at fast; clock report: 0.212 ns at slow, 0.093 ns at fast, no register over 0.3 ns | closed |
 | Clock pin slew at typical | at most 150 ps | 63.5 ps, sign-off `clocks` 16 of 16 | closed |
 | Slew, capacitance and fanout | Liberty limits, fanout 8 | none over at any corner (`electrical` 19 of 19); every port buffered | closed |
-| SRAM clock advance | 0.7 to 1.0 ns at slow, every macro clock pin | 0.7005 to 0.8107 ns over the 24 pins (`make clock-spread`); macro input hold +0.051 ns at fast, read and write paths +1.197 and +1.177 ns at slow (final stage's report) | closed, by 1 ps at the lowest pin |
+| SRAM clock advance | 0.7 to 1.0 ns at slow, every macro clock pin | 0.7005 to 0.8107 ns over the 24 pins (`make clock-spread`); macro input hold +0.051 ns at fast, read and write paths +1.197 and +1.177 ns at slow (final stage's report) | closed, 0.5 ps inside the bound at the lowest pin |
 | ctrl_clk against the core_clk registers it exchanges data with | within 0.10 ns at slow | 0.064 ns after them at slow, 0.017 ns before them at fast (`make clock-spread`) | closed |
 | core_clk register spread | 0.50 ns at slow (aim of this round) | 0.927 ns at slow, 0.419 ns at fast (`make clock-spread`); release 1.1: 0.956 and 0.438 ns | open |
 | Power on the sustained workload, typical corner | not limited; clock power below release 1.1's 29.0 mW | 98.32 mW (clock 28.41 mW, macros 24.87 mW) over the sustained window of the workload run | closed |
