@@ -603,3 +603,16 @@ SIGNOFF PASS: 31 checks passed, the record 20 of 20 against
 ``runs/signoff.csv``; frozen, levels and faults not applicable. Its DRC ran
 the kit deck without the extra rule sets, which the release bars leave out
 above 10,000 cells; the ``--record`` run above ran them and passed.
+
+Clean clone
+-----------
+
+A clone of commit da2aa5e (run H7's flow) beside the working copy, with an
+empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record``. During its
+detailed route it was moved to commit 50e1598, which adds run H7's views,
+``runs/signoff.csv``, the layout picture and documents, none of which the
+flow reads. Its tree stage's constraints, the ECO's acceptance report and
+the final stage's report equal run H7's line for line, its final SPEF
+equals run H7's apart from the header, and the LEF, both Liberty models and
+the pin order that it built equal the committed views byte for byte.
+Its sign-off run had not ended when this was written.

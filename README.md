@@ -80,7 +80,12 @@ ended in SIGNOFF PASS with the release bars: 31 checks, the record compared
 against `runs/signoff.csv` (20 of 20); its DRC left out the extra rule
 sets above 10,000 cells, as the release bars do, and the `--record` run ran
 them and passed. A `make signoff` from a clean checkout of that commit with an
-empty build folder, which a release needs, has not been run. A clean clone of commit da2aa5e, whose flow equals that of 50e1598, was started with an empty build folder during this round (`make signoff SIGNOFF_FLAGS=--record`); it did not finish before this commit, and its result is not part of it.
+empty build folder, which a release needs, has not been run. A clean clone of commit da2aa5e, whose flow
+equals that of 50e1598, ran `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder; it was moved to commit 50e1598 during its detailed
+route, a change that touches no file that the flow reads. Its final
+database has the same SPEF as run H7 (apart from the header), and the four
+views that it built equal the committed ones byte for byte. Its sign-off run had not ended when this was written.
 
 Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
 builds (run G), with its views and `runs/signoff.csv`, signed off with
