@@ -113,8 +113,9 @@ Open:
   against +0.772 ns in sign-off).
 - Scan chains ordered by clock branch, which might cut the 180 scan hold
   buffers, were not tried.
-- Release 1.2: the clean-checkout `make signoff` of commit 50e1598 and the
-  declaration.
+- Release 1.2: a `make signoff` from a clean checkout of the commit to be
+  released (run H7's flow, views and record), with an empty build folder,
+  and the declaration in this README and `doc/specification.rst`.
 
 ## Using the repository
 
