@@ -615,4 +615,10 @@ flow reads. Its tree stage's constraints, the ECO's acceptance report and
 the final stage's report equal run H7's line for line, its final SPEF
 equals run H7's apart from the header, and the LEF, both Liberty models and
 the pin order that it built equal the committed views byte for byte.
-Its sign-off run had not ended when this was written.
+Its ``make signoff`` exited with status 0 after 8,578 s (other runs shared
+the machine for part of it): SIGNOFF PASS with 30 checks (the record
+written, not compared, since the run had ``--record``), the
+``runs/signoff.csv`` it wrote equal to the committed one, and every project
+check passed with each bad-input run failing as it should. It is not the
+clean checkout of the release commit that a release needs: it began at
+da2aa5e and ran with ``--record``.

@@ -85,7 +85,7 @@ equals that of 50e1598, ran `make signoff SIGNOFF_FLAGS=--record` from an
 empty build folder; it was moved to commit 50e1598 during its detailed
 route, a change that touches no file that the flow reads. Its final
 database has the same SPEF as run H7 (apart from the header), and the four
-views that it built equal the committed ones byte for byte. Its sign-off run had not ended when this was written.
+views that it built equal the committed ones byte for byte. Its `make signoff` exited with status 0 after 8,578 s (other runs shared the machine for part of it): SIGNOFF PASS with 30 checks (the record written, not compared, since the run had `--record`), the `runs/signoff.csv` it wrote equal to the committed one, and every project check passed with each bad-input run failing as it should.
 
 Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
 builds (run G), with its views and `runs/signoff.csv`, signed off with
