@@ -11,9 +11,10 @@
 # The first version of this step moved all of a net's loads behind the
 # repeater, the near ones too. A net with one far load then put its near
 # loads behind up to six repeaters in a row, placed ever nearer the far
-# load and away from them: on run H7's tree, leaf buffers 36 um from their
-# tree buffer took six repeaters and a detour of 700 um (0.4 ns at slow),
-# and those registers made the late end of the core_clk spread.
+# load and away from them: on run H7's tree, a leaf buffer 44 um from its
+# tree buffer took six repeaters and about 800 um of wire, 0.68 ns at slow
+# from the tree buffer to the leaf buffer on placement estimates, and such
+# registers made the late end of the core_clk spread.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit [expr {300 * $dbu}]
