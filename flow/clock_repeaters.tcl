@@ -3,28 +3,11 @@
 # Macros stop the tree builder from placing buffers over them, so a few
 # tree nets cross a macro column in one wire of 1,000 um and more, which
 # makes their registers up to 0.8 ns late. Split every tree net whose
-# loads lie more than 300 um from the driver: the far loads, grouped by
-# place, each group get a repeater halfway to them, until none is left.
-# Loads within 300 um stay on their driver. The placer legalizes the
-# repeaters.
-#
-# The first version of this step moved all of a net's loads behind the
-# repeater, the near ones too. A net with one far load then put its near
-# loads behind up to six repeaters in a row, placed ever nearer the far
-# load and away from them: on run H7's tree, a leaf buffer 44 um from its
-# tree buffer took six repeaters and about 800 um of wire, 0.68 ns at slow
-# from the tree buffer to the leaf buffer on placement estimates, and such
-# registers made the late end of the core_clk spread.
+# loads lie more than 300 um from the driver with a repeater halfway to
+# them, until none is left. The placer legalizes the repeaters.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit [expr {300 * $dbu}]
-set group_radius [expr {150 * $dbu}]
-
-proc ::repeater_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set added 0
 for {set pass 0} {$pass < 6} {incr pass} {
   set long {}
@@ -40,44 +23,28 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
     }
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] || ![llength $loads]} continue
-    lassign [::repeater_centre [$driver getInst]] driver_x driver_y
-
-    # The far loads, each with its place
-    set far {}
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set xs {}
+    set ys {}
     foreach iterm $loads {
-      lassign [::repeater_centre [$iterm getInst]] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        lappend far [list $iterm $x $y]
-      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend xs $x
+      lappend ys $y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
-
-    # Group the far loads that lie within 150 um of the group's first
-    while {[llength $far]} {
-      lassign [lindex $far 0] first first_x first_y
-      set group {}
-      set rest {}
-      foreach item $far {
-        lassign $item iterm x y
-        if {abs($x - $first_x) + abs($y - $first_y) <= $group_radius} {
-          lappend group $item
-        } else {
-          lappend rest $item
-        }
-      }
-      set far $rest
-      set xs {}
-      set ys {}
-      set pins {}
-      foreach item $group {
-        lassign $item iterm x y
-        lappend xs $x
-        lappend ys $y
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $dbu}]
-      set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $dbu}]
-      lappend long [list $pins $x $y [lindex $group 0 0]]
+    if {$far <= $limit} continue
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $dbu}]
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
+    lappend long [list $pins $x $y [lindex $loads 0]]
   }
   if {![llength $long]} break
   foreach item $long {
@@ -88,4 +55,4 @@ for {set pass 0} {$pass < 6} {incr pass} {
     incr added
   }
 }
-utl::info FLW 917 "clock repeaters: $added added on long tree nets, near loads left on their drivers"
+utl::info FLW 917 "clock repeaters: $added added on long tree nets"

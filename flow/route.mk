@@ -3,12 +3,6 @@
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DBS_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DBS_ROOT)/flow/grt_post.tcl
-# Up to 60 rounds of congestion repair in place of the stock 30. Run H8's
-# tree left 2 gcells over by one track at the mouth of the channel between
-# dwell macros b1 and b0 after 30 rounds, with the overflow still falling;
-# a run that clears its overflow sooner stops there, so run H7's global
-# route (clear after 13 rounds) is the same under either setting.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 # Repair only the worst tenth of the failing endpoints on the routed
 # wires: repair of all of them ran 230 passes at -0.17 ns without progress.
 export TNS_END_PERCENT = 10
