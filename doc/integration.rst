@@ -9,9 +9,9 @@ time it. Ports and registers are in :doc:`interface`, the function in
 Unless a figure names another source, it comes from the final database of
 commit da2aa5e's flow, with the views built from it: the routed database
 with the ECO that the flow accepted (run H7 in the run record *Closure,
-fourth round*). The whole sign-off run of that database (``signoff run
-signoff/dbs.toml --record``) is recorded there and in the README. Release
-1.1 (commit 53b1696) is the database of commit 92a586f's flow (run G, run
+fourth round*), which is release 1.2 (commit 959e27e). The whole
+sign-off run of that database (``signoff run signoff/dbs.toml --record``)
+is recorded there and in the README. Release 1.1 (commit 53b1696) is the database of commit 92a586f's flow (run G, run
 record *Closure, third round*), and release 1.0 (commit 994885f) that of
 commit e96e937's flow (run record *Closure, second round*).
 
@@ -141,6 +141,12 @@ OVERLAP``) excludes the corner, so you may place the monitor there and route
 it on Metal1 to Metal3. The block's Metal4 and Metal5 signal wires and its
 TopMetal1 straps may cross the keep-out, so Via3 and the layers above stay
 obstructed there.
+
+The block's GDS holds filler cells but no metal fill. Its sign-off DRC ran
+the kit's deck and its extra rule sets with the SRAM macros as black boxes,
+and did not check the density rules (a note of its DRC check).
+Metal and active density, and the fill that meets them, are left to the
+chip's own fill and DRC.
 
 Pin order
 ---------

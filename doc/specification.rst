@@ -9,11 +9,13 @@ cell into a Cartesian map tile. Finished tiles leave on a second AXI4-Stream
 port. The block is hardened flat on IHP SG13G2 at 115 MHz and holds eight SRAM
 macros.
 
-Release 1.1 of the block is commit 53b1696 of this repository: the layout
-that the flow of commit 92a586f builds, signed off with ``signoff run
-signoff/dbs.toml --release`` (run record *Closure, third round*). Release
-1.0 is commit 994885f, the layout of commit e96e937's flow (run record
-*Closure, second round*).
+Release 1.2 of the block is commit 959e27e of this repository: the layout
+that the flow of commit da2aa5e builds (run H7), signed off with ``signoff
+run signoff/dbs.toml --release`` and rebuilt by ``make signoff`` from a
+clean checkout of that commit (run record *Closure, fourth round*). Release
+1.1 is commit 53b1696, the layout of commit 92a586f's flow (run record
+*Closure, third round*). Release 1.0 is commit 994885f, the layout of
+commit e96e937's flow (run record *Closure, second round*).
 
 This document is the specification that the RTL, the reference model
 (``model/dbs_model.py``) and the testbench are built from. Ports, registers

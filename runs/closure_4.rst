@@ -622,3 +622,223 @@ written, not compared, since the run had ``--record``), the
 check passed with each bad-input run failing as it should. It is not the
 clean checkout of the release commit that a release needs: it began at
 da2aa5e and ran with ``--record``.
+
+Run H8: repeaters for far loads only
+------------------------------------
+
+The third attempt at the spread started from a trace of the latest
+registers' clock paths on run H7's tree stage (placement estimates). The
+register ``u_scan_conv.dep_amp[1]``, 0.56 ns after the mean, hangs on leaf
+buffer ``clkbuf_leaf_114_core_clk_regs``, which stands 44 um from its tree
+buffer ``clkbuf_6_29_0_core_clk_regs``. Between the two stood six repeaters
+in a row, placed from x 1,682 to 1,838 um, away from the leaf buffer at
+x 1,495 um: about 800 um of wire and 0.68 ns at slow from the tree buffer's
+output to the leaf buffer's input. The control unit's pipeline gate (the
+latest registers of run G and H7) and the dwell copy gate sat behind such
+chains too. They come from the flow's repeater step
+(``flow/clock_repeaters.tcl``): it split a tree net with any load more than
+300 um from its driver by a repeater halfway to the centre of all its
+loads, and moved all of them, the near ones too, behind the repeater; a net
+with one far load and a near one took a repeater each pass, six passes in
+all, each nearer the far load. The late end of the spread was these
+chains, not the clock gate levels or the leaves that the analysis of run G
+had pointed to.
+
+Run H8 (commit 2d9e7d8) changes that step only: the loads over 300 um from
+the driver, grouped by place, get a repeater halfway to them, and the near
+loads stay on their driver. Its global route left two gcells one track over
+(Metal3 and Metal5) at the mouth of the channel between dwell macros b1 and
+b0 after the stock 30 rounds of congestion repair, with the overflow still
+falling; with up to 60 rounds (commit 97b7696) it was clear at round 34.
+H8 restarts from run H7's placement, whose inputs are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run H7
+     - Run H8
+   * - Repeaters on tree nets
+     - 42
+     - 15 at the tree stage, 14 in the final database
+   * - Clock gates that the gate step lifted (tree stage log)
+     - 9, registers 0.11 to 0.68 ns late
+     - 2, 0.105 and 0.176 ns late
+   * - core_clk spread at the tree stage, slow / fast (``make clock-spread``)
+     - 0.941 / 0.415 ns
+     - 0.487 / 0.235 ns
+   * - core_clk spread at global route, slow (flow's report)
+     - 0.978 ns
+     - 0.496 ns
+   * - Global route, setup at slow / hold at fast (flow's report)
+     - -0.147 / -0.090 ns
+     - -0.068 / +0.015 ns
+   * - core_clk spread routed, slow / fast (``make clock-spread``)
+     - 0.927 / 0.419 ns
+     - 0.547 / 0.279 ns
+   * - Latest registers against the mean, routed, slow
+     - +0.637 ns (control unit pipeline, 19 cells)
+     - +0.385 ns (five map-tile registers at the east edge, 16 cells)
+   * - Branch drift, tree stage to routed, slow
+     - -0.014 to +0.062 ns
+     - -0.008 to +0.062 ns (west_channel_0 +0.062, east_channel_0 +0.037)
+   * - SRAM advance at slow, 24 pins
+     - 0.7005 to 0.8107 ns
+     - 0.7212 to 0.8403 ns
+   * - ctrl_clk after the crossing core_clk registers, slow
+     - 0.064 ns
+     - 0.102 ns (0.010 ns before them at the tree stage)
+   * - Hold buffers (functional, scan, port, functional+scan)
+     - 654 (416, 180, 2, 56)
+     - 533 (335, 52, 124, 22)
+   * - Clock power, typical, sustained workload (sign-off)
+     - 28.41 mW
+     - 27.83 mW
+   * - Total power
+     - 98.32 mW
+     - 97.65 mW
+   * - Setup at slow, ECO's extraction before / after the ECO
+     - +0.143 / +0.306 ns
+     - +0.140 / +0.059 ns
+   * - Setup at slow, func (sign-off)
+     - +0.290 ns
+     - +0.035 ns (``u_comp.table_sin_q[9]`` to ``high_qs_q[21]``)
+   * - Hold, func, slow / typical / fast (sign-off)
+     - +0.113 / +0.077 / +0.043 ns
+     - +0.097 / +0.068 / +0.049 ns
+   * - Electrical (sign-off)
+     - 19 of 19
+     - 17 of 19: ``u_dwell.u_dwell_a1.u_macro/A_DOUT[56]`` drives 65.43 fF
+       against 64 fF at slow
+   * - Port registers, core_clk, slow / fast (sign-off ``clocks``)
+     - 0.216 / 0.093 ns
+     - 0.181 / 0.098 ns
+   * - IR drop, VDD / VSS; LVS
+     - 0.16 / 0.15%; clean
+     - 0.14 / 0.17%; clean (180,261 instances)
+
+``signoff run signoff/dbs.toml --record -j 6`` on H8's final database (its
+views rebuilt in the run's own checkout) ended in SIGNOFF FAIL: 29 checks
+passed and electrical failed on that one macro output, whose load the ECO's
+own extraction had put under the limit. Every project check passed on the
+same database. Its ``runs/signoff.csv`` was not committed.
+
+H8 halves the spread and lowers clock power, hold buffers and the scan hold
+buffers (180 to 52, without reordering the chains), and it keeps the SRAM
+advance 21 ps inside its bound. It is not released, and the flow is set
+back to run H7's (commit a28f57d), for two reasons. Setup at slow falls
+from +0.290 to +0.035 ns, below release 1.1's +0.265 ns that this round
+must keep. The worst path, from the phase table register
+``u_comp.table_sin_q[9]`` to the pipeline register ``high_qs_q[21]``,
+drives its loads through a chain of one buf_2 and five buf_1 repair
+buffers (3.2 ns at slow in the ECO's extraction). In H7 the capture
+registers, behind the pipeline gate, arrived about 0.6 ns after the mean,
+and the path was not among the worst (H7's worst is +0.290 ns); in H8 the
+capture clock arrives 0.18 ns before the launch clock. The ECO's changes
+then took at least another 0.08 ns from the path (+0.140 ns or more
+before, +0.059 ns after), which the ECO's own timing of the nets it
+changed did not see. And the
+ctrl_clk chain ends 0.102 ns after its crossing registers, over the
+0.10 ns asked for, by the drift of about 0.10 ns that routing adds to it
+and that H7 met only by the tree stage's margin. The spread target of
+0.50 ns is missed by H8 too: five registers at the east edge of the map
+column (``u_tile0_even.a_dout_q[31]`` and its neighbours) sit 750 um from
+their tree buffer behind three repeaters, 0.385 ns after the mean, and
+without them the routed spread would be about 0.41 ns. What a next round
+would need is named in the README's open items.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 959e27e: run H7's flow (that of commit da2aa5e), its
+views, ``runs/signoff.csv`` and layout picture, with documents. A clone of
+that commit beside the working copy, with an empty build folder, ran
+``make signoff`` without flags, as a new user would. It exited with status
+0 after 7,792 s (run H8's stages and sign-off shared the machine for most
+of it). Every stage ran from synthesis on. Sign-off ended in SIGNOFF PASS
+with 31 checks passed (frozen, levels and faults not applicable): the lock
+3 of 3, rebuilt 4 of 4, goals 2 of 2, and the record 20 of 20 against the
+committed ``runs/signoff.csv``. Every project check passed, and each
+bad-input run failed as it should. The final SPEF equals run H7's apart
+from its date line, the LEF, both Liberty models and the pin order that it
+built equal the committed views byte for byte, and every figure and item
+text of its sign-off report equals that of run H7's ``--record`` run, apart
+from the bench's simulation time. The README's figures, which come from run
+H7, are therefore those of this run too.
+
+``signoff run signoff/dbs.toml --release -j 6`` on that checkout, after
+its ``make signoff``, ended in SIGNOFF PASS with 31 checks passed, the
+record 20 of 20 against ``runs/signoff.csv`` (1,026 s). Its DRC ran the kit
+deck without the extra rule sets, which the release bars leave out above
+10,000 cells; the ``make signoff`` run before it ran them and passed.
+
+Before and after
+----------------
+
+Release 1.1 (run G) against release 1.2 (run H7), with run H8, the third
+attempt at the spread, which is not released. Sign-off figures unless the
+line names another source; spread, drift, SRAM advance and ctrl_clk offset
+from ``make clock-spread`` and ``make clock-branches`` on each final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run G)
+     - Release 1.2 (run H7)
+     - Run H8 (not released)
+   * - core_clk register spread, slow / fast
+     - 0.956 / 0.438 ns
+     - 0.927 / 0.419 ns
+     - 0.547 / 0.279 ns
+   * - Drift, tree stage to routed, slow: east, east_channel_0,
+       east_channel_2
+     - +0.027, +0.209, +0.099 ns
+     - +0.028, +0.037, +0.024 ns
+     - +0.009, +0.037, +0.003 ns
+   * - west, west_channel_0, west_channel_2, tree
+     - -0.018, +0.201, +0.080, -0.044 ns
+     - -0.014, +0.062, -0.004, -0.011 ns
+     - +0.009, +0.062, -0.006, -0.008 ns
+   * - SRAM advance at slow, 24 pins
+     - 0.583 to 0.714 ns
+     - 0.7005 to 0.8107 ns
+     - 0.7212 to 0.8403 ns
+   * - ctrl_clk after the crossing core_clk registers, slow
+     - 0.389 ns
+     - 0.064 ns
+     - 0.102 ns
+   * - Clock power, typical, sustained workload
+     - 28.96 mW
+     - 28.41 mW
+     - 27.83 mW
+   * - Tree, repeater, branch, delay, leaf, dummy-load buffers
+       (``make clock-cells``)
+     - 997, 38, 232, 42, 4, 367
+     - 996, 42, 232, 45, 3, 367
+     - 999, 14, 232, 33, 1, 367
+   * - Hold buffers (functional, scan, port, functional+scan)
+     - 1,384 (953, 207, 125, 99)
+     - 654 (416, 180, 2, 56)
+     - 533 (335, 52, 124, 22)
+   * - Setup, func, slow / typical / fast
+     - +0.265 / +1.856 / +2.549 ns
+     - +0.290 / +1.999 / +2.545 ns
+     - +0.035 / +1.996 / +2.598 ns
+   * - Hold, func, slow / typical / fast
+     - +0.163 / +0.104 / +0.052 ns
+     - +0.113 / +0.077 / +0.043 ns
+     - +0.097 / +0.068 / +0.049 ns
+   * - Blend loop at slow, sign-off / ``make check-blend-loop``
+     - +0.772 / +0.997 ns
+     - +0.640 / +0.875 ns
+     - +0.687 / +0.960 ns
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical, one macro output)
+   * - Wall time of ``make signoff`` from a clean checkout
+     - 7,254 s (``--record``, clone of d680d78)
+     - 7,792 s (release commit 959e27e, no flags)
+     - not run

@@ -340,3 +340,23 @@ files beside this table.
      - kit DRC clean (without the extra rule sets), LVS clean; SIGNOFF PASS; record 20 of 20
      - 875,316
      - ``closure_4.rst``
+   * - fourth round, run H8
+     - 2d9e7d8, 97b7696
+     - repeaters only for loads over 300 um from their tree driver; up to 60 rounds of congestion repair; route to final, views, whole sign-off run (views and record not committed)
+     - +0.035 (sign-off)
+     - 0 (sign-off)
+     - +0.049 at fast (sign-off)
+     - 0 (after 34 rounds; 2 after the stock 30)
+     - kit DRC clean, LVS clean; SIGNOFF FAIL on one macro output's load (65.43 fF against 64 fF at slow); spread 0.547 ns; not released
+     - 871,875
+     - ``closure_4.rst``
+   * - clean checkout of release 1.2
+     - 959e27e
+     - ``make signoff`` from an empty build folder, 7,792 s
+     - +0.290 (sign-off)
+     - 0 (sign-off)
+     - +0.043 at fast (sign-off)
+     - 0
+     - SIGNOFF PASS, 31 checks, record 20 of 20; final SPEF and views equal to run H7's; every project check passed
+     - 875,316
+     - ``closure_4.rst``

@@ -12,8 +12,9 @@ SRAM macros.
 
 ## Targets and results
 
-The figures come from the whole sign-off run `signoff run signoff/dbs.toml
---record -j 6` on the final database of run H7, the flow of commit da2aa5e
+Release 1.2 is commit 959e27e. The figures come from the whole sign-off
+run `signoff run signoff/dbs.toml --record -j 6` on the final database of
+run H7, the flow of commit da2aa5e
 (the fourth closure round: clock branch nets on Metal4 and Metal5 with their
 own rule, estimates on those layers, the SRAM advance and ctrl_clk set
 against the final register tree, and macro inputs buffered by the ECO),
@@ -21,7 +22,9 @@ with the views of commit 50e1598, and from the project's own checks on the
 same database (run record `runs/closure_4.rst`). The database was built in
 the build folder, restarting at the detailed route from the tree and global
 route of run H1, whose inputs are the same. The run ends in SIGNOFF PASS: 30 checks passed; frozen, levels, faults and record were not applicable
-(6 jobs, beside other runs; its DRC took 2,170 s).
+(6 jobs, beside other runs; its DRC took 2,170 s). A `make signoff` from a
+clean checkout of commit 959e27e rebuilt the same database, views and
+sign-off figures (Status, below).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -35,13 +38,13 @@ route of run H1, whose inputs are the same. The run ends in SIGNOFF PASS: 30 che
 | Slew, capacitance and fanout | Liberty limits, fanout 8 | none over at any corner (`electrical` 19 of 19); every port buffered | closed |
 | SRAM clock advance | 0.7 to 1.0 ns at slow, every macro clock pin | 0.7005 to 0.8107 ns over the 24 pins (`make clock-spread`); macro input hold +0.051 ns at fast, read and write paths +1.197 and +1.177 ns at slow (final stage's report) | closed, 0.5 ps inside the bound at the lowest pin |
 | ctrl_clk against the core_clk registers it exchanges data with | within 0.10 ns at slow | 0.064 ns after them at slow, 0.017 ns before them at fast (`make clock-spread`) | closed |
-| core_clk register spread | 0.50 ns at slow (aim of this round) | 0.927 ns at slow, 0.419 ns at fast (`make clock-spread`); release 1.1: 0.956 and 0.438 ns | open |
+| core_clk register spread | 0.50 ns at slow (aim of this round) | 0.927 ns at slow, 0.419 ns at fast (`make clock-spread`); release 1.1: 0.956 and 0.438 ns. Run H8, not released: 0.547 and 0.279 ns | open |
 | Power on the sustained workload, typical corner | not limited; clock power below release 1.1's 29.0 mW | 98.32 mW (clock 28.41 mW, macros 24.87 mW) over the sustained window of the workload run | closed |
 | Static IR drop per rail | at most 3% | 0.16% on VDD, 0.15% on VSS, fed at the 341 assumed chip strap crossings of each rail | closed |
 | Outline | 2,353.44 x 1,568.70 um, at most 3,691,842 um2 | 3,691,841 um2 (goal `die_area_um2` passes) | closed |
 | Utilization | 54% at the start | 59.5% of the rows and macros after route (final stage's report) | recorded |
 | Routing | no violation, Metal1 to Metal5, supply on TopMetal1 | sign-off `routing` 6 of 6; antenna check passes; branch clock nets on Metal4 and Metal5 with double spacing | closed |
-| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (3 of 3 items); LVS clean (180,298 instances, 55,813 nets, 452 ports) | closed |
+| DRC and LVS | clean | DRC clean with the kit deck and its extra rule sets (3 of 3 items), the SRAM macros as black boxes; density rules not checked (sign-off's note), fill left to the chip; LVS clean (180,298 instances, 55,813 nets, 452 ports) | closed |
 | Cells | about 32,000 (estimate), locked ceiling 64,000 | 44,537 logic cells; 55,432 cells placed | closed |
 | Scan | 16 chains, shift at 20 MHz | 16 chains hold all 5,433 scan flip-flops and shift correctly (`make check-scan`) | closed |
 | Function | bit-exact against the model | 15 of 15 bench items; gate-level simulation 22 of 22 | closed |
@@ -53,14 +56,20 @@ route of run H1, whose inputs are the same. The run ends in SIGNOFF PASS: 30 che
 
 ## Status
 
-Run H7's final database, built by the flow of commit da2aa5e in the build
-folder, passes every check of `signoff run signoff/dbs.toml` (SIGNOFF PASS,
-above) and every project check, each with its failing run on a bad input
-(`make signoff-checks`). Its views and `runs/signoff.csv` are in commit
-50e1598. The testbench and its pending list are now part of the lock, and
-the lock check passes with its three items; the pending list,
-`tb/pending`, holds only the locked row that lets items stand open while
-a release after 1.1 is built.
+Release 1.2 is commit 959e27e: run H7's block, built by the flow of commit
+da2aa5e, with its views, `runs/signoff.csv` and layout picture. A clone of
+that commit with an empty build folder ran `make signoff` without flags.
+It exited with status 0 after 7,792 s, with SIGNOFF PASS and 31 checks
+passed (the lock 3 of 3, rebuilt 4 of 4, goals 2 of 2, record 20 of 20
+against the committed `runs/signoff.csv`), and every project check passed,
+each with its failing run on a bad input. Its final SPEF equals run H7's
+apart from the date line, the views that it built equal the committed ones
+byte for byte, and every figure of its sign-off report equals that of run
+H7's `--record` run apart from the bench's simulation time, so the table
+above holds for that run too. `signoff run signoff/dbs.toml --release
+-j 6` on that checkout ended in SIGNOFF PASS with the release bars: 31 checks, the record 20 of 20 (1,026 s; its DRC left out the extra rule sets above 10,000 cells, as the release bars do, and the runs above ran them and passed). Later commits add only run
+records and documents, and a flow experiment that was set back (run H8,
+below): the flow files at the head equal those of 959e27e.
 
 Closed in this round (run record `runs/closure_4.rst`): the SRAM clock
 advance, 0.7005 to 0.8107 ns at slow at all 24 macro clock pins (0.583 to
@@ -74,19 +83,6 @@ drift 0.00 to 0.06 ns between the tree stage and the routed block (0.08 to
 Clock power is 28.41 mW (28.96 mW before) and the hold buffers 654 (1,384).
 The hand-off LEF now carries each pin's antenna figures.
 
-Release 1.2 is not declared. Commit 50e1598 holds the flow, views and
-record of run H7, and `signoff run signoff/dbs.toml --release` on that tree
-ended in SIGNOFF PASS with the release bars: 31 checks, the record compared
-against `runs/signoff.csv` (20 of 20); its DRC left out the extra rule
-sets above 10,000 cells, as the release bars do, and the `--record` run ran
-them and passed. A `make signoff` from a clean checkout of that commit with an
-empty build folder, which a release needs, has not been run. A clean clone of commit da2aa5e, whose flow
-equals that of 50e1598, ran `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder; it was moved to commit 50e1598 during its detailed
-route, a change that touches no file that the flow reads. Its final
-database has the same SPEF as run H7 (apart from the header), and the four
-views that it built equal the committed ones byte for byte. Its `make signoff` exited with status 0 after 8,578 s (other runs shared the machine for part of it): SIGNOFF PASS with 30 checks (the record written, not compared, since the run had `--record`), the `runs/signoff.csv` it wrote equal to the committed one, and every project check passed with each bad-input run failing as it should.
-
 Release 1.1 is commit 53b1696: the block that the flow of commit 92a586f
 builds (run G), with its views and `runs/signoff.csv`, signed off with
 `signoff run signoff/dbs.toml --release` (SIGNOFF PASS, 31 checks). Release
@@ -95,27 +91,38 @@ described in the run records `runs/closure_3.rst` and `runs/closure_2.rst`.
 
 Open:
 
-- core_clk register spread: 0.927 ns at slow against the 0.50 ns aimed
-  at. The late registers sit behind clock gates whose trees the tree
-  builder builds from the gate, up to 16 cells and three times the distance
-  from the clock pin. Two attempts (gates moved beside their registers,
-  with and without 200 um between tree buffers) widened the spread and are
-  not in the flow; a third, a trunk of the flow's own above the tree
-  builder, was not tried.
-- The SRAM advance's lowest pin lies 0.5 ps inside the 0.7 ns bound, and
-  the ctrl_clk delay chain reads about 0.10 ns later routed than on the tree
-  stage's estimates. Run H4 (a buffer beside each macro's clock pins) gave
-  0.751 ns but +0.147 ns of sign-off setup at slow, and an ECO step that
-  measures ctrl_clk on the routed wires (run H6) was not carried through a
-  whole run.
+- core_clk register spread: 0.927 ns at slow in release 1.2 against the
+  0.50 ns aimed at. Three attempts missed it. Two (clock gates moved beside
+  their registers, runs H3 and H5) widened it. The third, run H8 (commits
+  2d9e7d8 and 97b7696), found the cause of the late end: the flow's
+  repeater step put the near loads of a tree net behind up to six
+  repeaters placed toward one far load (0.68 ns on one leaf). With
+  repeaters for far loads only, the routed spread fell to 0.547 ns at slow
+  and 0.279 ns at fast, clock power to 27.83 mW and the hold buffers to 533.
+  H8 is not released, and the flow is set back to H7's: sign-off setup at
+  slow fell to +0.035 ns (release 1.1: +0.265 ns, which this round keeps),
+  on a path from the phase table to the control pipeline that drives its
+  loads through a chain of one buf_2 and five buf_1 repair buffers and
+  that the late pipeline clock had hidden; one macro output
+  (`u_dwell_a1` A_DOUT[56]) drove 65.43 fF against 64 fF; and ctrl_clk
+  ended 0.102 ns after its crossing registers. What limits the spread in
+  H8 is five map-tile registers at the east edge, 750 um from their tree
+  buffer behind three repeaters (+0.385 ns); without them it would be about
+  0.41 ns. A next round needs H8's repeater step with setup repair of that
+  fanout chain at placement or the tree stage, a driver for the long
+  macro-output net, and the ctrl_clk chain measured on routed wires.
+- The SRAM advance's lowest pin lies 0.5 ps inside the 0.7 ns bound
+  (21 ps in H8), and the ctrl_clk delay chain reads about 0.10 ns later
+  routed than on the tree stage's estimates. Run H4 (a buffer beside each
+  macro's clock pins) gave 0.751 ns but +0.147 ns of sign-off setup at
+  slow, and an ECO step that measures ctrl_clk on the routed wires (run H6)
+  was not carried through a whole run.
 - Hold at every corner and the blend loop are positive but lower than in
   release 1.1 (hold +0.043 against +0.052 ns at fast; blend loop +0.640
   against +0.772 ns in sign-off).
-- Scan chains ordered by clock branch, which might cut the 180 scan hold
-  buffers, were not tried.
-- Release 1.2: a `make signoff` from a clean checkout of the commit to be
-  released (run H7's flow, views and record), with an empty build folder,
-  and the declaration in this README and `doc/specification.rst`.
+- Scan chains ordered by clock branch were not tried. H8's tree alone cut
+  the scan hold buffers from 180 to 52, which points at the spread rather
+  than at the chain order.
 
 ## Using the repository
 
