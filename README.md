@@ -67,9 +67,12 @@ apart from the date line, the views that it built equal the committed ones
 byte for byte, and every figure of its sign-off report equals that of run
 H7's `--record` run apart from the bench's simulation time, so the table
 above holds for that run too. `signoff run signoff/dbs.toml --release
--j 6` on that checkout ended in SIGNOFF PASS with the release bars: 31 checks, the record 20 of 20 (1,026 s; its DRC left out the extra rule sets above 10,000 cells, as the release bars do, and the runs above ran them and passed). Later commits add only run
-records and documents, and a flow experiment that was set back (run H8,
-below): the flow files at the head equal those of 959e27e.
+-j 6` on that checkout ended in SIGNOFF PASS with the release bars: 31
+checks, the record 20 of 20 (1,026 s). Its DRC left out the extra rule
+sets above 10,000 cells, as the release bars do; the checkout's `make
+signoff` ran them and passed. Later commits add only run records and
+documents, and a flow experiment that was set back again (run H8, under
+Open): the flow files at the head equal those of 959e27e.
 
 Closed in this round (run record `runs/closure_4.rst`): the SRAM clock
 advance, 0.7005 to 0.8107 ns at slow at all 24 macro clock pins (0.583 to
@@ -98,7 +101,8 @@ Open:
   repeater step put the near loads of a tree net behind up to six
   repeaters placed toward one far load (0.68 ns on one leaf). With
   repeaters for far loads only, the routed spread fell to 0.547 ns at slow
-  and 0.279 ns at fast, clock power to 27.83 mW and the hold buffers to 533.
+  and 0.279 ns at fast, clock power to 27.83 mW and the hold buffers to 533
+  (but those on port paths from 2 to 124).
   H8 is not released, and the flow is set back to H7's: sign-off setup at
   slow fell to +0.035 ns (release 1.1: +0.265 ns, which this round keeps),
   on a path from the phase table to the control pipeline that drives its
