@@ -640,9 +640,9 @@ chains too. They come from the flow's repeater step
 300 um from its driver by a repeater halfway to the centre of all its
 loads, and moved all of them, the near ones too, behind the repeater; a net
 with one far load and a near one took a repeater each pass, six passes in
-all, each nearer the far load. The late end of the spread was these
-chains, not the clock gate levels or the leaves that the analysis of run G
-had pointed to.
+all, each nearer the far load. These chains are the depth and the detour
+that the analysis of run G found at the late end; that analysis had put
+them down to the clock gates' own trees.
 
 Run H8 (commit 2d9e7d8) changes that step only: the loads over 300 um from
 the driver, grouped by place, get a repeater halfway to them, and the near
@@ -650,7 +650,9 @@ loads stay on their driver. Its global route left two gcells one track over
 (Metal3 and Metal5) at the mouth of the channel between dwell macros b1 and
 b0 after the stock 30 rounds of congestion repair, with the overflow still
 falling; with up to 60 rounds (commit 97b7696) it was clear at round 34.
-H8 restarts from run H7's placement, whose inputs are the same.
+H8 restarts from run H7's placement, whose inputs are the same. Its tree
+stage ran with an earlier wording of the step's header comment; the code
+was the same as in 2d9e7d8.
 
 .. list-table::
    :header-rows: 1
