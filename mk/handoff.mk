@@ -12,7 +12,7 @@ HANDOFF_OPENROAD = $(HANDOFF_ENV) openroad -no_init -threads 4 -exit
 HANDOFF_DATABASE = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_SCRIPTS = scripts/handoff_stage.py scripts/flow_stage.py scripts/handoff_setup.tcl
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-VIEWS = dbs.lef dbs_slow.lib dbs_fast.lib dbs_pins.csv
+VIEWS = dbs.lef dbs_slow.lib dbs_fast.lib dbs_pins.csv dbs_spares.csv
 
 .PHONY: handoff views check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
@@ -37,6 +37,9 @@ handoff: $(HANDOFF_FLOW)
 	$(HANDOFF_STAGE) handoff-pins --inputs $(HANDOFF_SCRIPTS) scripts/handoff_pins.tcl constraints/func.sdc $(HANDOFF_DATABASE) \
 	  --outputs $(HANDOFF_DIR)/dbs_pins.csv -- \
 	  sh -c '$(HANDOFF_OPENROAD) scripts/handoff_pins.tcl'
+	$(HANDOFF_STAGE) handoff-spares --inputs $(HANDOFF_SCRIPTS) scripts/spares_report.tcl flow/spares.json $(HANDOFF_DATABASE) \
+	  --outputs $(HANDOFF_DIR)/dbs_spares.csv -- \
+	  sh -c 'SPARES_DB=$(HANDOFF_DATABASE) SPARES_OUT=$(HANDOFF_DIR)/spares $(HANDOFF_OPENROAD) scripts/spares_report.tcl && cp $(HANDOFF_DIR)/spares/spares.csv $(HANDOFF_DIR)/dbs_spares.csv'
 
 # Committed views, copied from the hand-off
 views: handoff

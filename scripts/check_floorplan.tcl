@@ -1,8 +1,10 @@
 # Floorplan and scan check
 
+package require json
 set results build/flow/results/ihp-sg13g2/dbs/base
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$results/2_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$results/3_place.odb"}]
+set plan_file [expr {[info exists ::env(CHECK_SPARES_PLAN)] ? $::env(CHECK_SPARES_PLAN) : "flow/spares.json"}]
 set config flow/config.mk
 
 set failures 0
@@ -28,12 +30,22 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 # Utilization at the floorplan
-foreach path [list $floorplan_db $placed_db] {
+foreach path [list $floorplan_db $placed_db $plan_file] {
   if {![file exists $path]} {
-    item 0 "database $path exists"
+    item 0 "file $path exists"
     puts "SUMMARY: FAIL, $failures of $checked items"
     exit 1
   }
+}
+if {[catch {json::json2dict [read [open $plan_file]]} plan] || [catch {
+  set prefix [dict get $plan prefix]
+  set bound [dict get $plan bound_um]
+  set plan_mix [dict get $plan mix]
+  set plan_groups [lmap group [dict get $plan groups] {dict get $group name}]
+} message]} {
+  item 0 "spare plan $plan_file read ([expr {[info exists message] ? $message : $plan}])"
+  puts "SUMMARY: FAIL, $failures of $checked items"
+  exit 1
 }
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
@@ -207,6 +219,153 @@ foreach slot {u_tile0_even u_tile1_even u_tile0_odd u_tile1_odd} {
 }
 item [expr {$map_top <= $keepout_y - 50.0 + 0.01}] [format "map column top %.1f um is 50 um or more under the keep-out (%.1f)" $map_top $keepout_y]
 
+# Spare cells against the plan
+set pattern "^([string map {. \\.} $prefix]g\\d+)_(\[a-z0-9\]+)_(\\d+)\$"
+set spares {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "${prefix}*" $name]} continue
+  if {[regexp $pattern $name -> group kind] && $group in $plan_groups} {
+    lappend spares [list $inst $group $kind]
+  } else {
+    lappend unnamed $name
+  }
+}
+item [expr {[llength $spares] > 0 && [llength $unnamed] == 0}] \
+  "spare cells named by group and kind ([llength $spares] cells, [llength $unnamed] others[expr {[llength $unnamed] ? ", e.g. [lindex $unnamed 0]" : ""}])"
+set kinds [dict create]
+set group_kinds [dict create]
+foreach spare $spares {
+  lassign $spare inst group kind
+  dict incr kinds $kind
+  dict incr group_kinds "$group $kind"
+}
+set mixed 0
+foreach group $plan_groups {
+  set ok 1
+  foreach entry $plan_mix {
+    set key "$group [dict get $entry kind]"
+    if {![dict exists $group_kinds $key] || [dict get $group_kinds $key] != [dict get $entry count]} { set ok 0 }
+  }
+  incr mixed $ok
+}
+foreach entry $plan_mix {
+  set kind [dict get $entry kind]
+  set want [expr {[dict get $entry count] * [llength $plan_groups]}]
+  set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+  item [expr {$have == $want}] "spare $kind cells: $have placed, [dict get $entry count] a group times [llength $plan_groups] groups is $want"
+}
+set mix_kinds [lmap entry $plan_mix {dict get $entry kind}]
+set extra [lmap kind [dict keys $kinds] {if {$kind in $mix_kinds} continue; set kind}]
+item [expr {[llength $extra] == 0}] "no spare of a kind outside the plan's mix ([join $extra {, }])"
+item [expr {$mixed == [llength $plan_groups]}] "every group holds the plan's mix ($mixed of [llength $plan_groups])"
+
+# Spares clear of the keep-out and the macros (doc/specification.rst,
+# section Spare cells). A macro's 10 um halo is no placement keep-out in this
+# flow, and logic cells stand in it too, so it is not held here.
+set blocked [list [list keep-out {*}$keepout_box]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend blocked [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set found {}
+foreach spare $spares {
+  set inst [lindex $spare 0]
+  foreach area $blocked {
+    if {[overlaps [$inst getBBox] {*}[lrange $area 1 end]]} {
+      lappend found "[$inst getName] in [lindex $area 0]"
+    }
+  }
+}
+set groups [lsort -unique [lmap entry $found {lindex [regexp -inline "^${prefix}g\\d+" $entry] 0}]]
+item [expr {[llength $found] == 0}] \
+  "no spare cell in the keep-out or over a macro ([llength $found] found[expr {[llength $found] ? " in [llength $groups] groups, e.g. [lindex $found 0]" : ""}])"
+
+# Largest distance from a register to its nearest spare flip-flop and to
+# the nearest cell of any group; a group's box bounds the search
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set spare_flops {}
+set group_boxes [dict create]
+set group_cells [dict create]
+foreach spare $spares {
+  lassign $spare inst group kind
+  lassign [centre $inst] x y
+  if {$kind eq "dff"} { lappend spare_flops [list $x $y] }
+  dict lappend group_cells $group [list $x $y]
+  set box [expr {[dict exists $group_boxes $group] ? [dict get $group_boxes $group] : [list $x $y $x $y]}]
+  dict set group_boxes $group [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+    [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+}
+set registers 0
+set worst_flop {-1 ""}
+set worst_group {-1 ""}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [string match "${prefix}*" [$inst getName]]} continue
+  incr registers
+  lassign [centre $inst] x y
+  set best -1
+  foreach flop $spare_flops {
+    set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  if {$best > [lindex $worst_flop 0]} { set worst_flop [list $best [$inst getName]] }
+  set best -1
+  dict for {group box} $group_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$best >= 0 && max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) >= $best} continue
+    foreach cell [dict get $group_cells $group] {
+      set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+      if {$best < 0 || $distance < $best} { set best $distance }
+    }
+  }
+  if {$best > [lindex $worst_group 0]} { set worst_group [list $best [$inst getName]] }
+}
+foreach {label worst} [list "spare flip-flop" $worst_flop "spare group" $worst_group] {
+  set distance [microns [lindex $worst 0]]
+  item [expr {$registers > 0 && [lindex $worst 0] >= 0 && $distance <= $bound}] \
+    [format "every register within %.0f um of a %s (largest %.1f um, %s; %d registers)" $bound $label $distance [lindex $worst 1] $registers]
+}
+
+# Spare flip-flops: used when a functional pin leaves the group's tie nets
+# or Q reaches more than the scan path; scan pins alone do not count
+proc tie_net {net group} {
+  return [regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]]
+}
+proc scan_only {net depth} {
+  if {$depth > 20} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} { return 0 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![scan_only [$out getNet] [expr {$depth + 1}]]} { return 0 }
+    }
+  }
+  return 1
+}
+set spare_state [dict create]
+foreach spare $spares {
+  lassign $spare inst group kind
+  if {$kind ne "dff"} continue
+  set state unused
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal] ? ![scan_only $net 0] : [[$iterm getMTerm] getName] ni {SCD SCE} && ![tie_net $net $group]} {
+      set state used
+    }
+  }
+  dict set spare_state [$inst getName] $state
+}
+
 # Scan chains
 proc next_scan_pins {net} {
   set found {}
@@ -255,8 +414,15 @@ proc clock_port {iterm} {
   return ""
 }
 set scan_flops 0
+set unused_spares 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $spare_state $name] && [dict get $spare_state $name] eq "unused"} {
+    incr unused_spares
+  } else {
+    incr scan_flops
+  }
 }
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -265,6 +431,7 @@ foreach inst [$block getInsts] {
 item [expr {$plain_flops == 0 && $scan_flops > 0}] "every flip-flop is a scan flip-flop ($scan_flops scan, $plain_flops plain)"
 set chained 0
 set good_chains 0
+set on_chain [dict create]
 for {set index 0} {$index < 16} {incr index} {
   set port [$block findBTerm scan_in\[$index\]]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -273,11 +440,16 @@ for {set index 0} {$index < 16} {incr index} {
   }
   set pins [next_scan_pins [$port getNet]]
   set length 0
+  set spares_on 0
   set clocks {}
   set last ""
   set broken ""
   while {[llength $pins] == 1} {
     set flop [[lindex $pins 0] getInst]
+    if {[dict exists $spare_state [$flop getName]]} {
+      dict set on_chain [$flop getName] $index
+      if {[dict get $spare_state [$flop getName]] eq "unused"} { incr spares_on }
+    }
     incr length
     set last $flop
     set clock [clock_port [$flop findITerm CLK]]
@@ -292,10 +464,20 @@ for {set index 0} {$index < 16} {incr index} {
   set synchronizer [expr {$last ne "" && [string match *stage1_q* [$last getName]]}]
   set ok [expr {$length > 0 && $broken eq "" && $ends && [llength $clocks] == 1 && !$synchronizer}]
   if {$ok} { incr good_chains }
-  incr chained $length
-  item $ok "chain $index: $length flip-flops on [join $clocks {, }], reaches scan_out\[$index\] [expr {$ends ? "yes" : "no"}][expr {$broken ne "" ? ", broken at $broken" : ""}][expr {$synchronizer ? ", ends on a synchronizer's first stage" : ""}]"
+  incr chained [expr {$length - $spares_on}]
+  set clock_names [lmap clock $clocks {expr {$clock eq "" ? "no clock port" : $clock}}]
+  item $ok "chain $index: [expr {$length - $spares_on}] flip-flops on [join $clock_names {, }], reaches scan_out\[$index\] [expr {$ends ? "yes" : "no"}][expr {$broken ne "" ? ", broken at $broken" : ""}][expr {$synchronizer ? ", ends on a synchronizer's first stage" : ""}][expr {$spares_on ? ", and $spares_on unused spares" : ""}]"
 }
-item [expr {$good_chains == 16 && $chained == $scan_flops}] "16 chains hold all $scan_flops scan flip-flops ($chained chained)"
+item [expr {$good_chains == 16 && $chained == $scan_flops}] "16 chains hold all $scan_flops scan flip-flops ($chained chained, $unused_spares unused spares left out)"
+set stray {}
+set missing {}
+dict for {name state} $spare_state {
+  if {$state eq "unused" && [dict exists $on_chain $name]} { lappend stray "$name on chain [dict get $on_chain $name]" }
+  if {$state eq "used" && ![dict exists $on_chain $name]} { lappend missing $name }
+}
+item [expr {[llength $stray] == 0}] "no unused spare flip-flop on a chain ([llength $stray] of $unused_spares[expr {[llength $stray] ? ", e.g. [lindex $stray 0]" : ""}])"
+set used_spares [expr {[dict size $spare_state] - $unused_spares}]
+item [expr {[llength $missing] == 0}] "every used spare flip-flop on a chain ([expr {$used_spares - [llength $missing]}] of $used_spares[expr {[llength $missing] ? ", off: [lindex $missing 0]" : ""}])"
 
 # Routing layers and supply
 set text [read [open $config]]

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import random
 import re
@@ -11,8 +12,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/ihp-sg13g2/dbs/base"
-DATABASES = ["6_final.odb", "4_cts.odb", "3_place.odb"]
+DATABASE = ROOT / "build/flow/results/ihp-sg13g2/dbs/base/6_final.odb"
+PLAN = ROOT / "flow/spares.json"
 CHAINS = 16
 CLOCKS = {"core_clk", "ctrl_clk"}
 FIRST_STAGES = [r"u_core_reset_sync\.stage1", r"u_ctrl_reset_sync\.stage1"]
@@ -53,13 +54,6 @@ def run(command, log):
     with open(log, "w") as handle:
         result = subprocess.run([str(part) for part in command], stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
     return result.returncode == 0
-
-
-def default_database():
-    for name in DATABASES:
-        if (RESULTS / name).exists():
-            return RESULTS / name
-    return RESULTS / DATABASES[-1]
 
 
 def read_table(path):
@@ -169,21 +163,25 @@ def write_bench(path, ports, cycles):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist written from the database.")
-    parser.add_argument("--database", type=Path, default=None)
+    parser.add_argument("--database", type=Path, default=Path(os.environ.get("SCAN_SHIFT_DATABASE", DATABASE)),
+                        help="final database of the level (default $SCAN_SHIFT_DATABASE, else the base's 6_final.odb)")
+    parser.add_argument("--plan", type=Path, default=PLAN, help="spare plan, for the spare cells' name prefix")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/scan")
     parser.add_argument("--fault", choices=["swap", "break"], default=None, help="simulate a netlist with a deliberate fault")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
 
-    database = options.database or default_database()
+    database = options.database.resolve()
     out = options.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     print(f"scan shift: database {database}")
     if not verdict(database.exists(), f"database {database} exists"):
         finish()
+    prefix = json.loads(options.plan.read_text())["prefix"]
+    print(f"scan shift: spare cells are named {prefix}* ({options.plan})")
 
     # Trace the chains and write the netlist
-    environment = dict(os.environ, SCAN_DATABASE=str(database), SCAN_OUT=str(out))
+    environment = dict(os.environ, SCAN_DATABASE=str(database), SCAN_OUT=str(out), SCAN_SPARE_PREFIX=prefix)
     print("scan shift: tracing chains", flush=True)
     with open(out / "trace.log", "w") as handle:
         traced = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts/scan_trace.tcl")],
@@ -192,25 +190,44 @@ def main():
         finish()
     chains = read_table(out / "chains.tsv")
     flops = read_table(out / "flops.tsv")
-    scan_total = int(re.search(r"(\d+) scan flip-flops", (out / "trace.log").read_text()).group(1))
+    spares = read_table(out / "spares.tsv")
+    counts = re.search(r"(\d+) scan flip-flops in .*, (\d+) of them spares \((\d+) used\)", (out / "trace.log").read_text())
+    scan_total, spare_total, used_total = (int(value) for value in counts.groups())
+    unused = {row["flop"] for row in spares if row["state"] == "unused"}
+    used = {row["flop"] for row in spares if row["state"] == "used"}
+    if not verdict(len(spares) == spare_total and len(unused) + len(used) == spare_total and len(used) == used_total,
+                   f"{spare_total} spare flip-flops listed, {len(used)} used and {len(unused)} unused"):
+        finish()
 
-    # Check the chains' structure
+    # Check the chains' structure; unused spares are left out of the lengths
     verdict(len(chains) == CHAINS, f"{len(chains)} chains, {CHAINS} expected")
     lengths = {}
+    counted = {}
     for chain in chains:
         index = int(chain["chain"])
         length = int(chain["length"])
         lengths[index] = length
+        counted[index] = sum(1 for row in flops if int(row["chain"]) == index and row["flop"] not in unused)
         clocks = [clock for clock in chain["clocks"].split(",") if clock]
         label = f"chain {index}"
         verdict(chain["error"] == "" and chain["end"] == f"scan_out[{index}]",
                 f"{label} runs from scan_in[{index}] to {chain['end'] or 'nowhere'} {chain['error']}".rstrip())
-        verdict(length > 0 and len(clocks) == 1 and clocks[0] in CLOCKS, f"{label} has {length} flip-flops on one clock ({chain['clocks']})")
+        verdict(counted[index] > 0 and len(clocks) == 1 and clocks[0] in CLOCKS,
+                f"{label} has {counted[index]} flip-flops on one clock ({chain['clocks']})")
         last = chain["last"].replace("\\", "")
         verdict(not any(re.match(pattern, last) for pattern in FIRST_STAGES), f"{label} ends on {last}, not a reset synchronizer's first stage")
+    print("scan shift: chain lengths " + " ".join(f"{index}:{counted[index]}" for index in sorted(counted))
+          + f" (total {sum(counted.values())}, unused spares left out)")
     names = [row["flop"] for row in flops]
-    verdict(len(names) == scan_total and len(set(names)) == len(names),
-            f"chains hold {len(set(names))} of {scan_total} scan flip-flops, each once")
+    chained = [name for name in names if name not in unused]
+    expected = scan_total - len(unused)
+    verdict(len(chained) == expected and len(set(chained)) == len(chained),
+            f"chains hold {len(set(chained))} of {expected} scan flip-flops, each once ({len(unused)} unused spares left out)")
+    stray = sorted(unused & set(names))
+    verdict(not stray, f"no unused spare flip-flop is on a chain ({len(stray)} of {len(unused)} are{': ' + ' '.join(stray[:4]) if stray else ''})")
+    missing = sorted(used - set(names))
+    verdict(not missing, f"every used spare flip-flop is on a chain ({len(used) - len(missing)} of {len(used)}"
+            f"{', off: ' + ' '.join(missing[:4]) if missing else ''})")
     if TALLY.failures or not lengths:
         finish()
 
@@ -270,6 +287,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (OSError, ValueError, KeyError, AttributeError) as problem:
+    except (OSError, ValueError, KeyError, AttributeError, TypeError) as problem:
         verdict(False, f"scan shift stopped: {problem}")
         finish()

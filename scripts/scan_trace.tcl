@@ -2,6 +2,7 @@
 
 set database $::env(SCAN_DATABASE)
 set out $::env(SCAN_OUT)
+set prefix $::env(SCAN_SPARE_PREFIX)
 read_db $database
 set block [ord::get_db_block]
 
@@ -99,20 +100,69 @@ proc scan_successors {net inverted} {
   return $found
 }
 
-# Count the scan flip-flops
+# A net is one of the group's tie nets by its name
+proc tie_net {net group} {
+  return [regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]]
+}
+
+# Loads that only carry the scan path: scan inputs, scan outputs, and
+# repeaters that lead only to them
+proc scan_only {net depth} {
+  if {$depth > 20} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} { return 0 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} continue
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} { return 0 }
+    set next [[repeater_output $inst] getNet]
+    if {$next ne "NULL" && ![scan_only $next [expr {$depth + 1}]]} { return 0 }
+  }
+  return 1
+}
+
+# A spare flip-flop is used when a functional pin leaves its group's tie
+# nets or its Q reaches more than the scan path
+proc spare_used {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      if {![scan_only $net 0]} { return 1 }
+    } elseif {[[$iterm getMTerm] getName] ni {SCD SCE} && ![tie_net $net $group]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Count the scan flip-flops and sort out the spares
 set scan_flops {}
+set spare_state [dict create]
+set spare_pattern "^([string map {. \\.} $prefix]g\\d+)_dff_\\d+\$"
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    lappend scan_flops [$inst getName]
+  if {![is_scan_flop $inst]} continue
+  set name [$inst getName]
+  lappend scan_flops $name
+  if {[string match "${prefix}*" $name]} {
+    if {![regexp $spare_pattern $name -> group]} {
+      error "scan trace: $name has the spare prefix but is no spare flip-flop of a group"
+    }
+    dict set spare_state $name [expr {[spare_used $inst $group] ? "used" : "unused"}]
   }
 }
-puts "scan trace: [llength $scan_flops] scan flip-flops in $database"
+set used_spares [llength [lsearch -all [dict values $spare_state] used]]
+puts "scan trace: [llength $scan_flops] scan flip-flops in $database, [dict size $spare_state] of them spares ($used_spares used)"
 
 # Follow each chain from its scan input
 set chain_file [open $out/chains.tsv w]
 puts $chain_file "chain\tlength\tinverted\tclocks\tend\tlast\terror"
+set spare_chain [dict create]
 set flop_file [open $out/flops.tsv w]
-puts $flop_file "chain\tposition\tflop\tclock"
+puts $flop_file "chain\tposition\tflop\tclock\tspare"
 foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
   if {![regexp {^scan_in\[(\d+)\]$} $bterm -> index]} continue
   set net [[$block findBTerm $bterm] getNet]
@@ -145,7 +195,11 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
     if {$clock ni $clocks} {
       lappend clocks $clock
     }
-    puts $flop_file "$index\t$length\t$name\t$clock"
+    set spare [expr {[dict exists $spare_state $name] ? [dict get $spare_state $name] : ""}]
+    puts $flop_file "$index\t$length\t$name\t$clock\t$spare"
+    if {$spare ne ""} {
+      dict set spare_chain $name $index
+    }
     set last $name
     set q [$target findITerm Q]
     set net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
@@ -158,6 +212,15 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
 }
 close $chain_file
 close $flop_file
+
+# List the spare flip-flops with their state and chain
+set spare_file [open $out/spares.tsv w]
+puts $spare_file "flop\tstate\tchain"
+dict for {name state} $spare_state {
+  puts $spare_file "$name\t$state\t[expr {[dict exists $spare_chain $name] ? [dict get $spare_chain $name] : ""}]"
+}
+close $spare_file
+puts "scan trace: wrote $out/spares.tsv"
 
 # Find instances that share a net's name, which Verilog does not allow
 set clash_file [open $out/name_clashes.txt w]

@@ -23,3 +23,7 @@ built = "build/handoff/dbs_fast.lib"
 [[rebuilt]]
 committed = "views/dbs_pins.csv"
 built = "build/handoff/dbs_pins.csv"
+
+[[rebuilt]]
+committed = "views/dbs_spares.csv"
+built = "build/handoff/dbs_spares.csv"
