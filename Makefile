@@ -16,7 +16,7 @@ PLACE_SCRIPTS = flow/pins.tcl flow/scan_stitch.tcl flow/repair_place.tcl
 CTS_SCRIPTS = flow/backend.mk flow/clock_layers.tcl flow/clock_build.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_latency.tcl flow/sram_clock.tcl \
   flow/ctrl_clock.tcl flow/strip_clock.tcl flow/clock_leaves.tcl flow/port_clock.tcl flow/gate_clock.tcl flow/clock_repeaters.tcl flow/blend_loop.tcl flow/cts_shift.tcl scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place spares spares-plan check-spares-plan cts route eco final handoff ci-flow check-floorplan check-floorplan-fails signoff-early clean-flow
+.PHONY: synth floorplan place spares spares-plan check-spares-plan cts route eco final handoff ci-flow check-floorplan check-floorplan-fails spares-report signoff-early clean-flow
 
 # Synthesis, then its database, cell count and scan flip-flops
 synth:
@@ -102,6 +102,8 @@ final: eco
 
 # Views for chip integration
 include mk/handoff.mk
+include mk/eco.mk
+include mk/eco_layout.mk
 
 # Continuous integration through global placement
 ci-flow: spares check-spares-plan
@@ -112,6 +114,11 @@ ci-flow: spares check-spares-plan
 
 check-floorplan: spares
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells of the final database: groups, counts by kind, area, use and
+# the largest distance from a register (scripts/spares_report.tcl)
+spares-report: final
+	$(OPENROAD) scripts/spares_report.tcl
 
 # Show the floorplan check failing on a placed database with known faults
 check-floorplan-fails: spares
@@ -138,7 +145,7 @@ check-xcheck:
 	bash scripts/xcheck.sh
 
 # Continuous integration, as .ci/run calls it
-ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-fails
+ci: ci-function ci-eco-function check-model check-xcheck ci-flow signoff-early eco-signoff-early check-floorplan-fails
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make
@@ -212,7 +219,7 @@ check-ir:
 .PHONY: signoff signoff-checks
 # Every check runs even after one fails (-k); the target then fails.
 signoff-checks: final
-	$(MAKE) -k check-model check-xcheck check-floorplan check-floorplan-fails \
+	$(MAKE) -k check-model check-xcheck check-floorplan check-floorplan-fails spares-report \
 	  check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails \
 	  check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 

@@ -223,3 +223,177 @@ show the latency of that cycle only on the dwell macros.
        states that the value is held until the next read and not defined
        before the first.
      - ``bist`` (printed, not checked)
+
+Release 1.3: CTRL.LOCK_HOLD and the identifier
+----------------------------------------------
+
+Release 1.3 adds ``CTRL.LOCK_HOLD`` and moves ``ID`` to 0x0DB50101 by a
+metal-only ECO on the spare cells of the base layers. The change was reviewed
+before the patch against the requirements, :doc:`specification` and
+:doc:`interface`, by working cases through the priorities of the offset rule,
+the timing of the configuration copy, each reset alone, scan, the register
+readback and the identifier. The findings below are fixed in the
+specification. The runs named are those of the ECO level's testbench (see
+Release 1.3 ECO in :doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The rule lists the hold beside the restart and ``LOCK_EN`` with no
+       order. With ``LOCK_EN`` clear and ``LOCK_HOLD`` set (``DOPPLER_INIT``
+       0x1234, previous offset 0x098C) one reading gives 0x1234 and the other
+       0x098C. In the first subpatch after a core reset with the hold set, the
+       held value would be the cleared offset register, 0.
+     - medium
+     - The specification gives the order: the restart and a clear
+       ``LOCK_EN`` first, then the hold, then the loop. The reset table says
+       that the first subpatch after a core reset takes ``DOPPLER_INIT`` also
+       with ``LOCK_HOLD`` set.
+     - ``lock_hold`` (subpatch 8, and the first subpatch after its core
+       reset), seen to fail with either order reversed
+   * - R4-2
+     - A hold right after a subpatch with ``LOCK_EN`` clear, with a new
+       ``DOPPLER_INIT`` written for the held subpatch, holds 0x0C00 if the
+       hold keeps the initial value and 0x1234 if it keeps F(n).
+     - low
+     - The held value is F(n) itself, stated in Clutter lock.
+     - ``lock_hold`` (subpatch 9)
+   * - R4-3
+     - On release the delta could come from the last subpatch before the
+       hold or from the latest one, and the gain from either.
+     - low
+     - The delta of the latest subpatch with the gain of the new one, as in
+       the loop without hold. The centroid is formed under the hold, and
+       ``SUBPATCH_DONE`` and ``SUBPATCH_COUNT`` go on.
+     - ``lock_hold`` (subpatch 6, gain from 0 to 1 at the release)
+   * - R4-4
+     - ``LOCK_EN`` and ``LOCK_HOLD`` share byte 0 of ``CTRL``. If they were
+       staged or copied on different edges, a write from (1, 0) to (0, 1)
+       within four cycles of a read start could give (1, 1), the held F(n),
+       where the old value gives F(n) + delta(n) and the new one
+       ``DOPPLER_INIT``.
+     - medium
+     - Both bits are staged and copied on the same edges. Configuration
+       timing and the ordering rules state it.
+     - ``lock_hold`` (12 writes against a read start, in both directions),
+       seen to fail with either bit copied one cycle early
+   * - R4-5
+     - ``ctrl_rst_n`` falls while the offset is held. ``CTRL`` returns to 0,
+       but the staging flip-flop of the hold samples the control domain and,
+       without the control reset, would change inside the setup window of
+       the core registers as ``CTRL`` clears (the case of R2-1).
+     - medium
+     - The staging flip-flop is cleared by both resets, as the other staging
+       registers are. The core keeps the copy of the current subpatch.
+     - ``ctrl_reset`` (both resets with ``LOCK_EN`` and ``LOCK_HOLD`` set);
+       open: to be covered also by the crossings check of the ``dbs_eco``
+       sign-off run, which needs its netlist
+   * - R4-6
+     - The ECO's three flip-flops are on two clocks: ``CTRL`` bit 2 on
+       ``ctrl_clk``, the staging and copy flip-flops on ``core_clk`` (the copy
+       through the copy clock gate). A used spare stitched into a chain of
+       the other clock makes a chain that mixes the clocks.
+     - medium
+     - A used spare flip-flop joins a chain of its own clock (Spare cells in
+       the specification).
+     - open: to be covered by the scan shift simulation on the ``dbs_eco``
+       final database (see E-4)
+   * - R4-7
+     - On the base layers ``CTRL`` bit 2 reads 0 and ignores writes, so
+       software that sets ``LOCK_HOLD`` on a block without the ECO gets no
+       hold and no error.
+     - low
+     - ``ID`` moves to 0x0DB50101, and :doc:`interface` says how each block
+       reads.
+     - ``registers`` (``ID`` 0x0DB50101, ``CTRL`` reset 0, 0x7 after writing
+       ones, each byte lane alone)
+
+Checked without a fault: the schedule and throughput (the hold only selects
+the next value of the offset register, and ``workload`` gives 2,105 cycles at
+both levels), ``DOPPLER_EST`` under the hold, the other rows of the reset
+table, and the read data bits that stay 0 with the new identifier (19, 22, 25
+and 28 to 31).
+
+The review of the release 1.3 plan, which covers the spare cells and the
+ECO's flow, gave the findings below. The layout team's items are open until
+the ECO's database exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A detailed route started on the base's final database stops on the
+       pre-routed macro and port pins (DRT-1010). With those wires removed it
+       routes every net again from the guides, as in the first closure round
+       (run record *Closure of the first sign-off misses*: 20,735
+       violations, ``core_clk`` skew from 1.316 to 2.502 ns, hold at fast
+       from -0.066 to -0.862 ns). A metal-only ECO has no buffer to mend a
+       moved clock wire, the SRAM clock advance had 0.5 ps of margin, and
+       every metal mask would change.
+     - high
+     - The ECO routes only the nets that the change touches and holds every
+       other net as it was, with a goal on ``nets_rerouted``. The clock
+       reports (SRAM advance, ``ctrl_clk`` offset, port registers, spread) run
+       again on the ECO'd block.
+     - open: to be covered by ``[frozen]`` in the ``dbs_eco`` sign-off run
+       with its ``nets_rerouted`` goal, and the clock reports on the ECO'd
+       database
+   * - E-2
+     - The bench has 11 runs, seven new directed runs would make 18, and the
+       design check allows 12, with all runs under 40 s together.
+     - medium
+     - One new run, ``lock_hold``, plays the hold cases in sequence. The
+       identifier is in the patched ``registers`` run, and ``ctrl_rst_n``
+       while holding in the patched ``ctrl_reset`` run.
+     - ``signoff run signoff/dbs_eco.toml --only design,bench``: 12 runs,
+       every one ``BENCH PASS``, 2.09 s of simulation together
+   * - E-3
+     - A landing drops the case of a hold with ``LOCK_EN`` clear, a mutant of
+       the priority of ``DOPPLER_INIT`` over the hold survives, CI passes, and
+       the miss shows hours later in ``make signoff``.
+     - medium
+     - ``make ci`` runs ``ci-eco-function``: the patched copy is built, then
+       the ECO level's lock, design, bench, coverage and mutants checks run
+       as for ``dbs``.
+     - ``ci-eco-function`` in ``make ci``: its sign-off command passed its 5
+       checks in 266 s on 4 cores, after 5 s of ``make eco-src``. The ECO
+       level's early check in CI (``make eco-signoff-early``) runs on the
+       ECO's netlist edits applied to the placed base
+       (``scripts/eco_placed.tcl``): lock, sdc, constrained and exceptions
+       passed in 82 s
+   * - E-4
+     - The floorplan check, the scan trace and the scan shift simulation count
+       every scan flip-flop and pass only if the 16 chains hold all of them.
+       The stitch stops on a scan flip-flop whose clock reaches no clock
+       port. Spares placed before the stitch stop the flow, and spares placed
+       after it fail the counts.
+     - medium
+     - Spares are created after the stitch and marked by name. The chain
+       counts leave unused spares out, a check item holds that no unused
+       spare is on a chain and every used one is, and the scan check reads
+       each level's own final database.
+     - open: to be covered by the CI floorplan check (with its failing run)
+       and the scan shift simulation at both levels
+   * - E-5
+     - The base's ECO stage repairs antennas with ``repair_antennas``, which
+       inserts diodes. One violation on an ECO net adds a cell and fails
+       ``[frozen]`` ``base_layers``.
+     - low
+     - Each spare group holds antenna diodes. The ECO stage does not run
+       ``repair_antennas`` and fixes a violation by a layer change or a spare
+       diode.
+     - open: to be covered by ``[frozen]`` and ``antenna`` in the ``dbs_eco``
+       sign-off run

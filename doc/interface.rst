@@ -272,9 +272,10 @@ OKAY. Writes honour ``s_axil_wstrb`` byte by byte. Bits not listed read zero.
    * - 0x00
      - ``CTRL``
      - RW
-     - [0] ``ENABLE``, [1] ``LOCK_EN``
+     - [0] ``ENABLE``, [1] ``LOCK_EN``, [2] ``LOCK_HOLD``
      - 0
-     - input enable, clutter-lock loop enable
+     - input enable, clutter-lock loop enable, hold of the Doppler offset
+       (bit 2 from the release 1.3 ECO)
    * - 0x04
      - ``STATUS``
      - RO
@@ -388,13 +389,19 @@ OKAY. Writes honour ``s_axil_wstrb`` byte by byte. Bits not listed read zero.
      - ``ID``
      - RO
      - [31:0]
-     - 0x0DB50100
-     - block identifier
+     - 0x0DB50101
+     - block identifier (0x0DB50100 before the release 1.3 ECO)
 
 The configuration registers are 0x10 to 0x38. The core copies them at the
 start of each subpatch's dwell read (see :doc:`specification`).
-``ENABLE`` and ``LOCK_EN`` are read as the specification states. The read-only
-counters come from the core domain and read zero while the core is in reset.
+``ENABLE``, ``LOCK_EN`` and ``LOCK_HOLD`` are read as the specification
+states. The read-only counters come from the core domain and read zero while
+the core is in reset.
+
+``CTRL.LOCK_HOLD`` and the identifier 0x0DB50101 come with the metal-only ECO
+of release 1.3. The base layers of release 1.3 without the ECO have no bit 2 in
+``CTRL`` (it reads 0 and ignores writes there) and read ``ID`` as 0x0DB50100,
+so software can tell the two apart by ``ID``.
 
 Ordering rules
 --------------
@@ -414,7 +421,8 @@ Ordering rules
    * - Register write and a subpatch start
      - The subpatch uses the old or the new value of the whole register, never
        a mix of bytes of one write. Which one depends on timing within four
-       core cycles of the write response.
+       core cycles of the write response. ``CTRL.LOCK_EN`` and
+       ``CTRL.LOCK_HOLD`` are taken together, old or new, never one of each.
    * - BIST request and traffic on the same macro
      - The request waits until the owner grants it (see the BIST hand-over in
        the specification). The traffic is never disturbed. While the test

@@ -305,17 +305,33 @@ phase units. With G = ``LOOP_GAIN`` (0 to 7) the correction is
 
     delta = (C * 8 + R) >> G,  R = 2^(G-1) for G > 0, R = 0 for G = 0
 
-The Doppler offset F of the next subpatch n + 1 is
+The Doppler offset F of the next subpatch n + 1 is, in this order of
+priority,
 
 * ``DOPPLER_INIT`` of subpatch n + 1 when ``CTRL.LOCK_EN`` of subpatch n + 1 is
-  clear, or when n + 1 is the first subpatch after a core reset, and
+  clear, or when n + 1 is the first subpatch after a core reset,
+* F(n) when ``CTRL.LOCK_HOLD`` of subpatch n + 1 is set, and
 * (F(n) + delta(n)) mod 2\ :sup:`16` otherwise, with G taken from subpatch
   n + 1.
 
 ``DOPPLER_EST`` shows the offset of the latest subpatch that entered the
-compensation. When the centroid of a subpatch has been formed, the
-``SUBPATCH_DONE`` interrupt event is raised and ``SUBPATCH_COUNT``
+compensation, a held offset included. When the centroid of a subpatch has been
+formed, the ``SUBPATCH_DONE`` interrupt event is raised and ``SUBPATCH_COUNT``
 increments.
+
+``LOCK_HOLD`` stops the loop without turning it off. The centroid is still
+formed in every subpatch, and ``SUBPATCH_DONE`` and ``SUBPATCH_COUNT`` go on as
+before, but no delta is applied while the bit is set. Once it is cleared, the
+next offset is the held one plus the delta of the latest subpatch, with the
+gain of the new subpatch. Note that the held value is F(n) itself. After a
+subpatch with ``LOCK_EN`` clear it is that subpatch's ``DOPPLER_INIT``, not the
+value that ``DOPPLER_INIT`` holds later. The hold changes no step of the
+schedule, so the throughput is the same with the bit set or clear.
+
+``CTRL.LOCK_HOLD`` and the identifier 0x0DB50101 are added in release 1.3 by a
+metal-only ECO on the spare cells of the base layers (see Spare cells). The
+base layers of release 1.3 without the ECO have no such bit, and their ``ID``
+reads 0x0DB50100.
 
 Scan conversion
 ---------------
@@ -404,12 +420,14 @@ Configuration timing
 --------------------
 
 The control registers are written on the control clock. The core takes a copy
-of all configuration registers (0x10 to 0x38) and of ``CTRL.LOCK_EN`` when the
-dwell read of a subpatch starts, and the whole subpatch uses that copy in every
-unit. A register write therefore
+of all configuration registers (0x10 to 0x38) and of ``CTRL.LOCK_EN`` and
+``CTRL.LOCK_HOLD`` when the dwell read of a subpatch starts, and the whole
+subpatch uses that copy in every unit. A register write therefore
 takes effect from the first subpatch whose read starts at least four core
-cycles after the write response. ``CTRL.ENABLE`` is the exception: the input
-unit reads it directly at each subpatch start.
+cycles after the write response. ``LOCK_EN`` and ``LOCK_HOLD`` are copied on
+the same edge, so a write of ``CTRL`` closer to a read start gives that
+subpatch the old value of both bits or the new value of both. ``CTRL.ENABLE``
+is the exception: the input unit reads it directly at each subpatch start.
 
 Throughput and the clutter-lock turnaround
 ------------------------------------------
@@ -530,10 +548,10 @@ event that did not happen.
    * - ``core_rst_n`` alone
      - The dwell sets empty, the pipeline is flushed and a partial subpatch is
        lost. A tile under drain is abandoned without ``m_axis_tlast``. The
-       next subpatch uses ``DOPPLER_INIT``. The map macros are cleared after
-       release. The counters of the core side restart at zero. The register
-       file, ``IRQ_STATUS`` and ``irq`` keep their values, and AXI4-Lite
-       accesses go on.
+       next subpatch uses ``DOPPLER_INIT``, also with ``LOCK_HOLD`` set. The
+       map macros are cleared after release. The counters of the core side
+       restart at zero. The register file, ``IRQ_STATUS`` and ``irq`` keep
+       their values, and AXI4-Lite accesses go on.
    * - ``ctrl_rst_n`` alone
      - The registers return to their reset values, ``irq`` falls and AXI4-Lite
        transfers in progress are lost. The core goes on with the copy of the
@@ -806,3 +824,99 @@ its own.
 
 The ``ctrl_clk`` tree is balanced to the ``core_clk`` registers that exchange
 data with the control domain, by buffers at its root.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers hold spare cells, so that a later functional
+change can be made in the metal layers alone. They sit in groups of 21 cells,
+each with what a typical fix is built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Use in a fix
+   * - ``dff``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit, of the scan flip-flop with reset that every register
+       of the block uses
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decodes, enables, AND and OR with an inverter
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 2
+     - an AND-OR term, such as one more source in a read multiplexer
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a parity, compare or inversion under control
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a register's load enable or a select
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 2
+     - a long new net, or a hold delay
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - an antenna fix on a net that the change routes
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the group's own ties
+
+A spare cell is named ``spare_gNN_KIND_K``. Its inputs are tied by its group's
+tie cells, at most eight inputs to a tie cell because of the kit's fanout
+limit: the flip-flops' reset and the NAND and inverter inputs high, all other
+inputs low. Outputs are open and the diodes unconnected. Gates, diodes, tie
+cells and tie nets are dont_touch, so that no repair resizes or removes them.
+The flip-flops are left free for the tree builder, with their clock inputs
+tied low so that no tree reaches them. Unused spare flip-flops are on no scan
+chain; a flip-flop that a change uses joins a chain of its own clock.
+
+Placement rule (``flow/spares_plan.py``, which writes ``flow/spares.json``):
+
+* a lattice of points 175 um apart, every other point in each row, rows 175
+  um apart and offset by one point, from the core's lower-left corner. In the
+  Manhattan distance every point of the plane lies within 175 um of a lattice
+  point, which leaves 25 um of the 200 um bound for the spread of a group's
+  cells about its point;
+* a point over a macro, closer to a macro than 24 um across or 16 um along
+  (its 10 um halo and most of half a group), in a placement gap between
+  macros or in the keep-out moves to the nearest free point, and points that
+  land within 60 um of each other become one group;
+* no group stands within 60 um of a channel's open end, inside or outside
+  the channel, at the channel's height: the dwell channels' east ends and the
+  map channels' west ends carry the macros' data to and from the middle
+  region. A point there moves sideways, beside the macros. (In the base's
+  first run a group at the east end of dwell set B's channel left 4 global
+  route cells over capacity there; run record *Spare cells and the
+  metal-only ECO*.)
+* where snapping leaves free core farther than 185 um from every group, a
+  group goes at the farthest free point, until none is;
+* one more group at each place where a late change is likeliest: the
+  register file with the configuration copy of the dwell unit, the
+  compensation, the clutter lock, both dwell channels and both map channels.
+
+The floorplan gives 90 groups: 75 on the lattice, 8 filling and 7 by data
+flow, so 1,890 cells (180 flip-flops) of 25,474 um\ :sup:`2`, 283.0
+um\ :sup:`2` a group. The flow stage ``spares`` creates them after the scan
+stitch and before the tree: it places each group's flip-flops on the row
+below its point and the other cells on the row above, and legalizes them with
+the design. Every register of the block must then lie within 200 um
+(Manhattan) of a spare flip-flop and of a spare group; the project's
+floorplan check holds the placed design to this plan (count by kind, largest
+distance, none in the keep-out or over a macro) and ``scripts/spares_report.tcl``
+reports it.

@@ -295,6 +295,176 @@ exponents that the factoring never forms, an unreachable table default, the
 positive centroid clamp, and the test-mode bypass of the reset synchronizers,
 which the scan shift check drives instead.
 
+Release 1.3 ECO
+---------------
+
+The metal-only ECO of release 1.3 adds ``CTRL.LOCK_HOLD`` and moves ``ID`` to
+0x0DB50101 (see :doc:`specification`, Clutter lock). Its RTL, model and
+testbench are patches in ``eco/`` against the frozen sources, which stay as
+they are. ``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``tests/``
+to ``build/eco/src``, applies ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/tb.patch`` with no fuzz and no offset, runs the patched model's
+self-check, and generates the cases of the new and patched runs there with
+the patched ``model/make_cases.py``. You then check the ECO level with
+``signoff run signoff/dbs_eco.toml --only lock,design,bench,coverage,mutants``,
+and ``make ci-eco-function`` does both on every landing.
+
+The patched model adds the hold to the loop update after the restart and
+``LOCK_EN`` rules, and writes bit 2 of ``CTRL``. Its self-check adds one case
+that runs the three rules in turn. With ``LOCK_HOLD`` clear it gives the eight
+committed cases of ``tests/cases`` byte for byte, so every base run keeps its
+data. The patched bench reads every case from ``build/eco/src/tests/cases``
+and has 12 runs, the base runs and one more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``lock_hold`` (new)
+     - 48 subpatches of the ``lock_hold`` case, one per tile, then a core reset
+       and the 3 subpatches of ``lock_hold_reset``. ``DOPPLER_EST`` is read in
+       the middle of the fill of every subpatch and compared with the model's
+       offset of the one before. In turn: the loop runs for three subpatches,
+       ``LOCK_HOLD`` is set for three while the centroid moves from 213 to 708
+       and back to 463 (offset held at 0x0618, with ``LOOP_GAIN`` and
+       ``DOPPLER_INIT`` changed under the hold), and the hold is cleared with
+       a new gain (0x0D54, the held offset plus the latest delta at G = 1).
+       ``LOCK_HOLD`` is then set with ``LOCK_EN`` clear (0x1234, which is
+       ``DOPPLER_INIT``), held into the next subpatch while ``DOPPLER_INIT``
+       changes to 0x0C00 (0x1234 stays), and cleared. Next come 12 writes of
+       ``CTRL`` against the read start of a subpatch (see below). Last,
+       ``CTRL`` is set to 0x7 with ``DOPPLER_INIT`` 0x0A5C, ``core_rst_n`` is
+       pulsed alone, ``CTRL`` must read 0x7 after it, and the first subpatch
+       takes 0x0A5C, the second holds it and the third resumes the loop.
+   * - ``registers`` (patched)
+     - As the base run, with ``ID`` expected as 0x0DB50101 and ``CTRL`` three
+       bits wide: reset 0, 0x7 after a write of ones, and each byte lane
+       alone.
+   * - ``ctrl_reset`` (patched)
+     - As the base run, on the case ``tiles_hold``: the four subpatches of
+       ``tiles`` and one more, with ``LOCK_HOLD`` set from subpatch 1 to 3 and
+       ``DOPPLER_INIT`` changed to 0x0200 under the hold. Both control resets
+       fall while ``CTRL`` reads ``LOCK_EN`` and ``LOCK_HOLD`` set (checked
+       before each), and the restored hold keeps the offset at 0xF400 until
+       subpatch 4 resumes the loop (0xF154).
+
+Each write against a read start waits until the subpatch before has left the
+pipeline and its tile has drained, so that the read of the racing subpatch
+starts a fixed time after its last beat. The bench then presents that beat at
+a different distance from the write of ``CTRL`` at each point. The model gives
+both outcomes of each write: the old value's offset and tile in the case, the
+new value's beside them (``alternate.hex``, ``offsets.hex``, ``races.hex``).
+Every point must show one outcome in ``DOPPLER_EST`` and the same one in every
+beat of its tile. A write whose response comes four or more cycles before the
+last beat must take effect, because the read cannot start earlier than that
+beat, and the outcomes must change once along the distances. The writes go
+from (``LOCK_EN``, ``LOCK_HOLD``) (1, 0) to (1, 1) and back, and from (1, 0) to
+(0, 1) and back. Each is preceded by a subpatch with the loop off and one with
+it on, so that the held offset, the loop's offset and ``DOPPLER_INIT`` differ
+and a mix of the two bits gives a third value, which the bench reports as
+neither the old nor the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last beat after the write response (core cycles)
+     - Writes
+     - Outcome
+   * - -8, -7, -6
+     - 3
+     - old value
+   * - -3
+     - 3
+     - old value
+   * - -2
+     - 3
+     - new value
+   * - 3, 4, 6
+     - 3
+     - new value
+
+Each kind of write shows both outcomes. Faults made by hand on a copy of the
+patched RTL, one at a time, were each caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and message
+   * - Hold ignored (the offset always adds the delta)
+     - ``lock_hold``: ``DOPPLER_EST`` of subpatch 3, and ``ctrl_reset``: tile
+       1 of ``tiles_hold``
+   * - Hold ahead of ``DOPPLER_INIT``
+     - ``lock_hold``: ``DOPPLER_EST`` of subpatch 8 (``LOCK_EN`` clear)
+   * - Hold ahead of the restart after a core reset
+     - ``lock_hold``: ``DOPPLER_EST`` 0 for subpatch 0 of ``lock_hold_reset``
+   * - ``LOCK_HOLD`` copied one cycle before ``LOCK_EN``
+     - ``lock_hold``: subpatch 19 neither old nor new (write from (1, 0) to
+       (0, 1))
+   * - ``LOCK_EN`` copied one cycle before ``LOCK_HOLD``
+     - ``lock_hold``: subpatch 34 neither old nor new (write from (0, 1) to
+       (1, 0))
+   * - Bit 2 of ``CTRL`` not read back
+     - ``registers``: ``CTRL`` 0x3 after writing ones
+
+The runs of ``--only lock,design,bench,coverage,mutants`` at both levels, with
+4 cores, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - ``dbs`` (base)
+     - ``dbs_eco``
+     - Bar
+   * - Verdict
+     - 5 checks passed
+     - 5 checks passed
+     -
+   * - Bench runs
+     - 11, all ``BENCH PASS``
+     - 12, all ``BENCH PASS``
+     - 12 at most
+   * - Simulation time of all runs
+     - 1.21 s
+     - 2.09 s (``lock_hold`` 0.70 s, 122,024 cycles)
+     - 40 s
+   * - ``FIGURE subpatch_cycles``
+     - 2,105
+     - 2,105
+     - 2,112
+   * - Line coverage
+     - 1,595 of 1,595
+     - 1,599 of 1,599
+     - 90%
+   * - Branch coverage
+     - 642 of 642
+     - 643 of 643
+     - 90%
+   * - Mutants over all modules
+     - 27 of 30 caught, 3 proved equivalent
+     - 27 of 30 caught, 3 proved equivalent
+     - 85%
+   * - Mutants in control logic
+     - 19 of 20 caught
+     - 19 of 20 caught
+     - 70%
+   * - Time of the whole run
+     - 233 s
+     - 266 s, after 5 s of ``make eco-src``
+     -
+
+The draw of mutants places none on the lines of the ECO, and its four
+survivors are those of the base level. A second draw (``--seed 2``) fails the
+bar over all modules at both levels alike, with 25 of 30 caught (83%), while
+its control draw passes. Its six survivors are the same at both levels, all
+in base logic: ``update_delta_q`` and ``tag2_pulse_q`` without reset,
+``angle_center_q[3]`` stuck at 1, the test-mode bypass of the reset
+synchronizer, the first-subpatch term of the centroid hold and the FFT's
+range register load. No test was added for them, because they lie outside
+the ECO and the base bench is frozen.
+
 Open points
 -----------
 
@@ -309,3 +479,10 @@ Open points
   bit-exact beats. With seed 7, ``stalls`` shows 8 cycles of input
   backpressure.
 - The power figure has not been remade on the present RTL.
+- The ECO level has not yet run ``gatesim`` or the scan shift simulation,
+  which need its synthesized and final netlists. The four-state reset check
+  was run once by hand on the patched RTL (the steps of ``scripts/xcheck.sh``
+  on the files of ``eco/design.json``): 6,960 checks with no unknown output
+  after reset, and 5,568 unknown in the run without reset, which must fail.
+  No make target repeats it for the ECO level.
+- The six survivors of the second draw of mutants stand without a test.

@@ -35,6 +35,8 @@ namespace eval eco {
   variable taken [dict create]
   variable fanout_limit 8
   variable log {}
+  # 0 on a placed database, whose clock nets have no tree yet
+  variable tree_built 1
 }
 
 proc eco::say {text} {
@@ -143,6 +145,7 @@ proc eco::tree_nets {net} {
 # to POINT
 proc eco::tap {net point} {
   variable fanout_limit
+  variable tree_built
   set root_net $net
   for {set depth 0} {$depth < 64} {incr depth} {
     set drv [driver $root_net]
@@ -152,8 +155,10 @@ proc eco::tap {net point} {
   set best ""
   set best_distance 0
   foreach candidate [tree_nets $root_net] {
-    if {[loads $candidate] >= $fanout_limit} continue
     set drv [driver $candidate]
+    # Before the tree, a port's net (scan enable, say) is not buffered yet
+    if {$drv eq "" && !$tree_built && [llength [$candidate getBTerms]]} { return $candidate }
+    if {[loads $candidate] >= $fanout_limit} continue
     if {$drv eq ""} continue
     if {[string match "sg13g2_dlygate*" [master [$drv getInst]]]} continue
     set d [distance [centre [$drv getInst]] $point]
@@ -176,6 +181,7 @@ proc eco::tap {net point} {
       set best_distance $d
     }
   }
+  if {$nearest eq ""} { error "eco: [$net getName]'s tree has no driven net to split" }
   set buffer [spare buf $point]
   set out [new_net "eco_split_[$buffer getName]"]
   set moved {}
@@ -262,6 +268,7 @@ proc eco::spare {kind point} {
 proc eco::join_chain {flop reference} {
   variable block
   variable fanout_limit
+  variable tree_built
   set clock_root [root [net_of $reference CLK]]
   set here [centre $flop]
   set best ""
@@ -272,7 +279,7 @@ proc eco::join_chain {flop reference} {
     set clk [[$inst findITerm CLK] getNet]
     set scd [[$inst findITerm SCD] getNet]
     if {$clk eq "NULL" || $scd eq "NULL"} continue
-    if {[loads $clk] >= $fanout_limit || [loads $scd] >= $fanout_limit} continue
+    if {($tree_built && [loads $clk] >= $fanout_limit) || [loads $scd] >= $fanout_limit} continue
     if {[root $clk] ne $clock_root} continue
     set d [distance [centre $inst] $here]
     if {$best eq "" || $d < $best_distance} {

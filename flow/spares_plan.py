@@ -33,9 +33,20 @@ import re
 # centre. 175 um leaves 25 um of the 200 um bound for the spread of a group's
 # cells about its centre.
 PITCH = 175.0
-# Clearance kept from macros (their 10 um halo and half a group's height) and
-# from the keep-out and placement gaps
-CLEARANCE = 16.0
+# Clearance of a group's point from macros, the keep-out and placement gaps:
+# across, the 10 um halo and most of half a group's width (about 21 um), as
+# much as the 60 um strip between the map column and the core's east edge
+# leaves; along, half a group's height (4 um) and some margin
+CLEARANCE_X = 24.0
+CLEARANCE_Y = 16.0
+CLEARANCE = CLEARANCE_Y
+# The open ends of the channels between macros carry the macros' data to
+# the middle region and the core's edges: no group stands within this
+# distance of a channel's end, inside or outside it, at the channel's height;
+# a point there moves sideways, beside the macros
+# (a group at the east end of dwell set B's channel left global route with
+# 4 gcells over capacity there in the base's first run)
+MOUTH = 60.0
 # Snapped points closer than this become one group
 MERGE = 60.0
 # Largest distance from any free point of the core to its nearest group
@@ -81,7 +92,21 @@ def parse_box_list(text):
     return [tuple(float(v) for v in box.split()) for box in re.findall(r"\{([^{}]+)\}", "{" + text + "}")]
 
 
+def channels(values):
+    """Channels between the two macros of each back-to-back pair's facing edges."""
+    slot = {key.split(",", 1)[1]: tuple(float(v) for v in text.split()[:2])
+            for key, text in values.items() if key.startswith("slot,")}
+    result = []
+    for lower, upper, kind in (("u_dwell_a1", "u_dwell_a0", "dwell"), ("u_dwell_b1", "u_dwell_b0", "dwell"),
+                               ("u_tile1_even", "u_tile0_even", "map"), ("u_tile1_odd", "u_tile0_odd", "map")):
+        width, height = macro_size(kind)
+        x = slot[lower][0]
+        result.append((f"{lower}-{upper}", x, slot[lower][1] + height, x + width, slot[upper][1]))
+    return result
+
+
 def obstacles(values):
+    """Raw obstacle boxes, and the same boxes grown by the clearances."""
     boxes = []
     for key, text in values.items():
         if not key.startswith("slot,"):
@@ -94,8 +119,12 @@ def obstacles(values):
     boxes.append(("keepout", x1, y1, x2, y2))
     for index, box in enumerate(parse_box_list(values["gaps"])):
         boxes.append((f"gap{index}", *box))
-    return [(name, x1 - CLEARANCE, y1 - CLEARANCE, x2 + CLEARANCE, y2 + CLEARANCE)
-            for name, x1, y1, x2, y2 in boxes]
+    grown = [(name, x1 - CLEARANCE_X, y1 - CLEARANCE_Y, x2 + CLEARANCE_X, y2 + CLEARANCE_Y)
+             for name, x1, y1, x2, y2 in boxes]
+    for name, x1, y1, x2, y2 in channels(values):
+        grown.append((f"{name} west end", x1 - MOUTH, y1 - CLEARANCE_Y, x1 + MOUTH, y2 + CLEARANCE_Y))
+        grown.append((f"{name} east end", x2 - MOUTH, y1 - CLEARANCE_Y, x2 + MOUTH, y2 + CLEARANCE_Y))
+    return boxes, grown
 
 
 def inside(point, box):
@@ -110,13 +139,19 @@ def snap(point, boxes, core):
         hit = next((box for box in boxes if inside(point, box)), None)
         if hit is None:
             return point
-        _, x1, y1, x2, y2 = hit
+        name, x1, y1, x2, y2 = hit
         candidates = [(x1, point[1]), (x2, point[1]), (point[0], y1), (point[0], y2)]
+        if name.endswith(" end"):
+            # Off a channel's end sideways, beside the macros, not along the
+            # channel into the wires that leave it
+            candidates = candidates[2:]
         candidates = [(x, y) for x, y in candidates
-                      if cx1 + CLEARANCE <= x <= cx2 - CLEARANCE and cy1 + CLEARANCE <= y <= cy2 - CLEARANCE
+                      if cx1 + CLEARANCE_X <= x <= cx2 - CLEARANCE_X and cy1 + CLEARANCE_Y <= y <= cy2 - CLEARANCE_Y
                       and not any(inside((x, y), box) for box in boxes)]
         if not candidates:
             candidates = [(x1, point[1]), (x2, point[1]), (point[0], y1), (point[0], y2)]
+            if name.endswith(" end"):
+                candidates = candidates[2:]
         point = min(candidates, key=lambda c: abs(c[0] - point[0]) + abs(c[1] - point[1]))
     raise SystemExit(f"spares_plan: no free point near {point}")
 
@@ -129,7 +164,7 @@ def main():
 
     values = read_values(args.values)
     core = tuple(float(v) for v in values["core"].split())
-    boxes = obstacles(values)
+    raw, boxes = obstacles(values)
     cx1, cy1, cx2, cy2 = core
 
     # Lattice from the core's lower-left corner; points beyond the core's
@@ -140,7 +175,7 @@ def main():
     while y < cy2 + PITCH:
         x = cx1 + (j % 2) * PITCH
         while x < cx2 + PITCH:
-            point = (min(max(x, cx1 + CLEARANCE), cx2 - CLEARANCE), min(max(y, cy1 + CLEARANCE), cy2 - CLEARANCE))
+            point = (min(max(x, cx1 + CLEARANCE_X), cx2 - CLEARANCE_X), min(max(y, cy1 + CLEARANCE_Y), cy2 - CLEARANCE_Y))
             points.append(("lattice", snap(point, boxes, core)))
             x += 2 * PITCH
         y += PITCH
@@ -159,7 +194,7 @@ def main():
     while fy < cy2:
         fx = cx1 + 5.0
         while fx < cx2:
-            if not any(inside((fx, fy), box[:1] + (box[1] + CLEARANCE, box[2] + CLEARANCE, box[3] - CLEARANCE, box[4] - CLEARANCE)) for box in boxes):
+            if not any(inside((fx, fy), box) for box in raw):
                 free.append((fx, fy))
             fx += 10.0
         fy += 10.0
@@ -167,7 +202,11 @@ def main():
         distance, worst = max((min(abs(f[0] - m[1][0]) + abs(f[1] - m[1][1]) for m in merged), f) for f in free)
         if distance <= COVER:
             break
-        merged.append(("fill", snap(worst, boxes, core)))
+        worst = (min(max(worst[0], cx1 + CLEARANCE_X), cx2 - CLEARANCE_X), min(max(worst[1], cy1 + CLEARANCE_Y), cy2 - CLEARANCE_Y))
+        point = snap(worst, boxes, core)
+        if abs(point[0] - worst[0]) + abs(point[1] - worst[1]) > COVER:
+            raise SystemExit(f"spares_plan: free point {worst} has no free group point within {COVER} um")
+        merged.append(("fill", point))
 
     # Groups where late changes are likeliest, from the data flow
     slot = {key.split(",", 1)[1]: tuple(float(v) for v in text.split()[:2])

@@ -8,9 +8,17 @@ ECO_WORK = $(CURDIR)/build/eco/flow
 ECO_RESULTS = build/eco/flow/results/ihp-sg13g2/dbs/base
 ECO_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(RTL))
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-placed eco-signoff-early
 
 eco-synth: eco-src
 	$(STAGE) eco-synth --inputs flow/config.mk $(addprefix build/eco/src/,$(RTL)) \
 	  --outputs $(ECO_RESULTS)/1_2_yosys.v -- \
 	  $(ORFS) WORK_HOME=$(ECO_WORK) DBS_RTL="$(ECO_RTL)" do-yosys-canonicalize do-yosys
+
+# The ECO's edits on the placed base, and the ECO level's early check of
+# constraints on it (continuous integration)
+eco-placed: spares
+	$(OPENROAD) scripts/eco_placed.tcl
+
+eco-signoff-early: eco-placed
+	signoff run signoff/dbs_eco.toml --early build/eco/ci/3_place.odb --out build/eco/signoff-early
