@@ -829,7 +829,7 @@ Spare cells
 -----------
 
 From release 1.3 the base layers hold spare cells, so that a later functional
-change can be made in the metal layers alone. They sit in groups of 21 cells,
+change can be made in the metal layers alone. They sit in groups of 22 cells,
 each with what a typical fix is built from:
 
 .. list-table::
@@ -867,7 +867,12 @@ each with what a typical fix is built from:
    * - ``buf``
      - ``sg13g2_buf_2``
      - 2
-     - a long new net, or a hold delay
+     - a long new net, or a short hold delay
+   * - ``dly``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold delay, such as a new path between the clock domains, which
+       has 0.35 ns of inter-clock uncertainty in its hold check
    * - ``diode``
      - ``sg13g2_antennanp``
      - 2
@@ -911,7 +916,7 @@ Placement rule (``flow/spares_plan.py``, which writes ``flow/spares.json``):
   compensation, the clutter lock, both dwell channels and both map channels.
 
 The floorplan gives 90 groups: 75 on the lattice, 8 filling and 7 by data
-flow, so 1,890 cells (180 flip-flops) of 25,474 um\ :sup:`2`, 283.0
+flow, so 1,980 cells (180 flip-flops) of 26,944 um\ :sup:`2`, 299.4
 um\ :sup:`2` a group. The flow stage ``spares`` creates them after the scan
 stitch and before the tree: it places each group's flip-flops on the row
 below its point and the other cells on the row above, and legalizes them with

@@ -228,8 +228,9 @@ proc eco::new_net {name} {
   return $net
 }
 
-# Take the nearest unused spare cell of a kind; its inputs leave the ties
-proc eco::spare {kind point} {
+# Take the nearest unused spare cell of a kind, within REACH um if given;
+# its inputs leave the ties
+proc eco::spare {kind point {reach ""}} {
   variable block
   variable taken
   set best ""
@@ -252,6 +253,7 @@ proc eco::spare {kind point} {
     }
   }
   if {$best eq ""} { error "eco: no unused spare $kind left" }
+  if {$reach ne "" && $best_distance > $reach * $::eco::dbu} { error "eco: no unused spare $kind within $reach um" }
   dict set taken [$best getName] 1
   foreach iterm [$best getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -507,4 +509,60 @@ proc eco::apply {} {
     }
   }
   say "[dict size $::eco::touched] nets touched"
+}
+
+# Hold delay for the ECO's new paths: every register data or scan pin on a
+# touched net whose hold slack (worst of the loaded corners, on the session's
+# parasitics) is under MARGIN gets spare buffers in front of it, one at a
+# time, up to LIMIT each. The caller re-estimates parasitics through the
+# command in ESTIMATE after each buffer.
+proc eco::hold_fix {margin limit estimate} {
+  variable touched
+  set pins {}
+  foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {D SCD}} continue
+      lappend pins [list $inst $pin]
+    }
+  }
+  foreach entry [lsort -unique $pins] {
+    lassign $entry inst pin
+    for {set added 0} {$added <= $limit} {incr added} {
+      eval $estimate
+      set slack [hold_slack "[$inst getName]/$pin"]
+      if {$slack >= $margin} break
+      if {$added == $limit} {
+        say [format "hold at %s/%s is %.3f ns after %d buffers" [$inst getName] $pin $slack $added]
+        break
+      }
+      # A delay cell of a nearby group first, else a buffer
+      if {[catch {spare dly [centre $inst] 250} buffer]} {
+        set buffer [spare buf [centre $inst]]
+      }
+      set old [net_of $inst $pin]
+      set out [new_net "eco_hold_[$buffer getName]"]
+      move $buffer A $old
+      move $buffer X $out
+      move $inst $pin $out
+      say [format "hold at %s/%s was %.3f ns: %s added" [$inst getName] $pin $slack [$buffer getName]]
+    }
+  }
+}
+
+# Worst hold slack in ns at a pin over the session's corners (slow, fast)
+proc eco::hold_slack {pin_name} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -to [get_pins $pin_name] -corner $corner -path_delay min] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
 }

@@ -63,6 +63,7 @@ MIX = [
     ("inv", "sg13g2_inv_1", 2),
     ("mux2", "sg13g2_mux2_1", 1),
     ("buf", "sg13g2_buf_2", 2),
+    ("dly", "sg13g2_dlygate4sd3_1", 1),
     ("diode", "sg13g2_antennanp", 2),
     ("tielo", "sg13g2_tielo", 4),
     ("tiehi", "sg13g2_tiehi", 1),
