@@ -36,6 +36,38 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
+
+# Unused spare flip-flops have their clock pins tied low by design
+# (doc/specification.rst, section Spare cells): their lines, and a warning
+# left with no line, are taken out. Any other unclocked pin stays.
+set block [ord::get_db_block]
+set kept {}
+set spare_clocks 0
+set group {}
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^\s+(spare_g\d+_dff_\d+)/CLK$} $line -> flop]} {
+    set net [[[$block findInst $flop] findITerm CLK] getNet]
+    if {$net ne "NULL" && [regexp {^spare_g\d+_lo_\d+$} [$net getName]]} {
+      incr spare_clocks
+      continue
+    }
+  }
+  if {[regexp {^Warning: There (are|is) (\d+) unclocked register/latch pins?\.$} $line]} {
+    if {[llength $group] > 1} { lappend kept {*}$group }
+    set group [list $line]
+    continue
+  }
+  if {[llength $group] && [string match "  *" $line]} {
+    lappend group $line
+    continue
+  }
+  if {[llength $group] > 1} { lappend kept {*}$group }
+  set group {}
+  lappend kept $line
+}
+if {[llength $group] > 1} { lappend kept {*}$group }
+set setup_report [string trim [join $kept "\n"]]
+puts "check_setup: $spare_clocks clock pins of unused spare flip-flops, tied low, left out"
 verdict [expr {$setup_report eq ""}] "check_setup is clean"
 if {$setup_report ne ""} {
   puts [join [lrange [split $setup_report "\n"] 0 20] "\n"]
