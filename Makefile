@@ -145,7 +145,7 @@ check-xcheck:
 	bash scripts/xcheck.sh
 
 # Continuous integration, as .ci/run calls it
-ci: ci-function ci-eco-function check-model check-xcheck ci-flow signoff-early eco-signoff-early check-floorplan-fails
+ci: ci-function ci-eco-function check-model check-xcheck eco-check-xcheck ci-flow signoff-early eco-signoff-early check-floorplan-fails
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make

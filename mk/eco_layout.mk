@@ -8,7 +8,7 @@ ECO_WORK = $(CURDIR)/build/eco/flow
 ECO_RESULTS = build/eco/flow/results/ihp-sg13g2/dbs/base
 ECO_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(RTL))
 
-.PHONY: eco-synth eco-placed eco-signoff-early
+.PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck
 
 eco-synth: eco-src
 	$(STAGE) eco-synth --inputs flow/config.mk $(addprefix build/eco/src/,$(RTL)) \
@@ -22,3 +22,7 @@ eco-placed: spares
 
 eco-signoff-early: eco-placed
 	signoff run signoff/dbs_eco.toml --early build/eco/ci/3_place.odb --out build/eco/signoff-early
+
+# Four-state reset check of the patched RTL
+eco-check-xcheck: eco-src
+	XCHECK_DESIGN=eco/design.json XCHECK_OUT=$(CURDIR)/build/eco/xcheck bash scripts/xcheck.sh

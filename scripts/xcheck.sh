@@ -13,8 +13,10 @@ for tool in yosys iverilog vvp python3; do
   command -v $tool >/dev/null || { echo "xcheck: $tool not found"; exit 1; }
 done
 
-# Elaborate the RTL to plain Verilog, keeping four-state behaviour
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Elaborate the RTL to plain Verilog, keeping four-state behaviour; XCHECK_DESIGN
+# names another design description, such as the ECO level's eco/design.json
+design=${XCHECK_DESIGN:-design.json}
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 echo "xcheck: elaborating $(echo $files | wc -w) RTL files"
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
   read_liberty -lib $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib; \
