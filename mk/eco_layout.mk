@@ -7,8 +7,10 @@
 ECO_WORK = $(CURDIR)/build/eco/flow
 ECO_RESULTS = build/eco/flow/results/ihp-sg13g2/dbs/base
 ECO_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(RTL))
+ECO_LAYOUT = build/flow/results/ihp-sg13g2/dbs/eco
+ECO_OBJECTS = build/flow/objects/ihp-sg13g2/dbs
 
-.PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck
+.PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck eco-layout
 
 eco-synth: eco-src
 	$(STAGE) eco-synth --inputs flow/config.mk $(addprefix build/eco/src/,$(RTL)) \
@@ -26,3 +28,19 @@ eco-signoff-early: eco-placed
 # Four-state reset check of the patched RTL
 eco-check-xcheck: eco-src
 	XCHECK_DESIGN=eco/design.json XCHECK_OUT=$(CURDIR)/build/eco/xcheck bash scripts/xcheck.sh
+
+# The metal-only ECO on the base's final database: spare cells take the
+# change, only its nets are routed (flow/eco_metal.tcl). The flow's final
+# report and GDS steps then run on it as the flow variant eco, with no fill
+# step, and the netlist's clashing names are mended as in the base.
+eco-layout: final
+	$(STAGE) eco-route --after final --inputs flow/eco_metal.tcl flow/eco_route.tcl flow/eco_lock_hold.tcl \
+	  scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc \
+	  --outputs $(ECO_LAYOUT)/6_1_fill.odb $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc -- \
+	  $(OPENROAD) flow/eco_metal.tcl
+	$(STAGE) eco-final --after eco-route --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
+	  --outputs $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.gds -- \
+	  sh -c 'rm -rf $(ECO_OBJECTS)/eco && cp -r $(ECO_OBJECTS)/base $(ECO_OBJECTS)/eco && \
+	    $(BACKEND) FLOW_VARIANT=eco do-6_report && \
+	    FINAL_RESULTS=$(ECO_LAYOUT) $(OPENROAD) scripts/final_names.tcl && \
+	    $(BACKEND) FLOW_VARIANT=eco do-gds'

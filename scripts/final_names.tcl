@@ -4,7 +4,7 @@
 # netlist readers of sign-off stop on it. Rename every such cell in the final
 # database and write the netlist again. A clean database passes through
 # unchanged.
-set results build/flow/results/ihp-sg13g2/dbs/base
+set results [expr {[info exists ::env(FINAL_RESULTS)] ? $::env(FINAL_RESULTS) : "build/flow/results/ihp-sg13g2/dbs/base"}]
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 
