@@ -214,8 +214,9 @@ check-ir:
 	signoff run signoff/dbs.toml --only power,ir --out build/checks/signoff-ir
 
 # Whole sign-off from a clean checkout
-# The flow runs to the hand-off views, then signoff judges the block and the
-# project's own checks cover what it does not measure.
+# The flow runs to the hand-off views of the base and of the ECO'd block
+# (release 1.3), then signoff judges both levels and the project's own
+# checks cover what it does not measure.
 .PHONY: signoff signoff-checks
 # Every check runs even after one fails (-k); the target then fails.
 signoff-checks: final
@@ -223,11 +224,14 @@ signoff-checks: final
 	  check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails \
 	  check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
-# make signoff SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
+# make signoff SIGNOFF_FLAGS=--record writes both levels' rows (dbs, dbs_eco) of
+# runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff: handoff eco-handoff eco-synth
 	@status=0; \
 	signoff run signoff/dbs.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs || status=1; \
+	signoff run signoff/dbs_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs_eco || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; \
 	exit $$status

@@ -10,7 +10,9 @@ ECO_RTL = $(addprefix $(CURDIR)/build/eco/src/,$(RTL))
 ECO_LAYOUT = build/flow/results/ihp-sg13g2/dbs/eco
 ECO_OBJECTS = build/flow/objects/ihp-sg13g2/dbs
 
-.PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck eco-layout
+.PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck eco-layout eco-handoff eco-views \
+  eco-signoff-checks eco-check-scan eco-check-blend-loop eco-check-clocks eco-spares-report \
+  eco-check-abstract eco-handoff-readback
 
 eco-synth: eco-src
 	$(STAGE) eco-synth --inputs flow/config.mk $(addprefix build/eco/src/,$(RTL)) \
@@ -44,3 +46,41 @@ eco-layout: final
 	    $(BACKEND) FLOW_VARIANT=eco do-6_report && \
 	    FINAL_RESULTS=$(ECO_LAYOUT) $(OPENROAD) scripts/final_names.tcl && \
 	    $(BACKEND) FLOW_VARIANT=eco do-gds'
+
+# Views of the ECO'd block (release 1.3's hand-off), built as the base's are
+ECO_HANDOFF = build/handoff-eco
+ECO_HANDOFF_VARS = HANDOFF_RESULTS=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_STAMPS=build/flow/stamps/eco
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+# Committed views of release 1.3: the ECO'd block's in views/, the base's in
+# views/base/
+eco-views: eco-handoff
+	cp $(addprefix $(ECO_HANDOFF)/,$(VIEWS)) views/
+	@echo "eco-views: copied $(VIEWS) from $(ECO_HANDOFF)"
+
+# The project's own checks on the ECO'd block's database and views, as
+# signoff-checks makes them on the base's
+ECO_CHECKS = build/eco/checks
+eco-check-scan: eco-layout
+	python3 scripts/scan_shift.py --database $(ECO_LAYOUT)/6_final.odb --out $(ECO_CHECKS)/scan
+
+eco-check-blend-loop: eco-layout
+	BLEND_DATABASE=$(ECO_LAYOUT)/6_final.odb BLEND_OUT=$(ECO_CHECKS)/blend_loop $(OPENROAD) scripts/blend_loop_report.tcl
+
+eco-check-clocks: eco-layout
+	CLOCK_DATABASE=$(ECO_LAYOUT)/6_final.odb CLOCK_OUT=$(ECO_CHECKS)/clocks $(OPENROAD) scripts/clock_report.tcl
+
+eco-spares-report: eco-layout
+	SPARES_DB=$(ECO_LAYOUT)/6_final.odb SPARES_OUT=$(ECO_CHECKS)/spares $(OPENROAD) scripts/spares_report.tcl
+
+eco-check-abstract: eco-handoff
+	$(MAKE) --no-print-directory check-abstract $(ECO_HANDOFF_VARS)
+
+eco-handoff-readback: eco-handoff
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_VARS)
+
+# Every check runs even after one fails (-k); the target then fails.
+eco-signoff-checks: eco-handoff
+	$(MAKE) -k eco-check-xcheck eco-check-scan eco-check-blend-loop eco-check-clocks eco-spares-report \
+	  eco-check-abstract eco-handoff-readback

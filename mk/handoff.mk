@@ -43,8 +43,8 @@ handoff: $(HANDOFF_FLOW)
 
 # Committed views, copied from the hand-off
 views: handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) views/
-	@echo "views: copied $(VIEWS) from $(HANDOFF_DIR)"
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) views/base/
+	@echo "views: copied $(VIEWS) from $(HANDOFF_DIR) to views/base"
 
 check-abstract: handoff
 	klayout -b -r scripts/check_abstract.py -rd lef=$(HANDOFF_DIR)/dbs.lef -rd gds=$(HANDOFF_DIR)/dbs.gds -rd tech=$(TECH_LEF)

@@ -9,21 +9,21 @@ odb = "build/flow/results/ihp-sg13g2/dbs/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dbs/base/6_final.gds"
 
 [[rebuilt]]
-committed = "views/dbs.lef"
+committed = "views/base/dbs.lef"
 built = "build/handoff/dbs.lef"
 
 [[rebuilt]]
-committed = "views/dbs_slow.lib"
+committed = "views/base/dbs_slow.lib"
 built = "build/handoff/dbs_slow.lib"
 
 [[rebuilt]]
-committed = "views/dbs_fast.lib"
+committed = "views/base/dbs_fast.lib"
 built = "build/handoff/dbs_fast.lib"
 
 [[rebuilt]]
-committed = "views/dbs_pins.csv"
+committed = "views/base/dbs_pins.csv"
 built = "build/handoff/dbs_pins.csv"
 
 [[rebuilt]]
-committed = "views/dbs_spares.csv"
+committed = "views/base/dbs_spares.csv"
 built = "build/handoff/dbs_spares.csv"

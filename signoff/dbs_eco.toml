@@ -45,3 +45,24 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 80
+
+# Release 1.3's hand-off: the ECO'd block's views
+[[rebuilt]]
+committed = "views/dbs.lef"
+built = "build/handoff-eco/dbs.lef"
+
+[[rebuilt]]
+committed = "views/dbs_slow.lib"
+built = "build/handoff-eco/dbs_slow.lib"
+
+[[rebuilt]]
+committed = "views/dbs_fast.lib"
+built = "build/handoff-eco/dbs_fast.lib"
+
+[[rebuilt]]
+committed = "views/dbs_pins.csv"
+built = "build/handoff-eco/dbs_pins.csv"
+
+[[rebuilt]]
+committed = "views/dbs_spares.csv"
+built = "build/handoff-eco/dbs_spares.csv"
