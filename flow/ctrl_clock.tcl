@@ -67,20 +67,27 @@ set ::ctrl_delay_index $added
 
 # Balance again once legalized: the delay buffers go in at one point by the
 # pin, and legalizing spreads them (as it did the strips' chains,
-# strip_clock.tcl). A buffer is added while ctrl_clk is early by more than
-# the window's half, and the first one taken out while it is late by more.
+# strip_clock.tcl). The target is ctrl_clk 0.10 ns early at slow: from here
+# to the routed block the ctrl_clk registers moved 0.116 ns (run H7: +0.052
+# to -0.064 ns) and 0.099 ns (run S3: -0.034 to -0.133 ns, over the
+# specification's 0.10 ns) later against the crossing core_clk registers
+# (run record Spare cells and the metal-only ECO). A buffer is added while
+# ctrl_clk is early by more than the target and the window's half, and the
+# first one taken out while it is early by less than the target less the
+# window's half.
 set ::ctrl_window 0.10
+set ::ctrl_target 0.10
 proc ::ctrl_rebalance {} {
   lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
   utl::info FLW 925 [format "ctrl_clk: legalized, core_clk %.3f ns, ctrl_clk %.3f ns, gap %.3f ns at slow" $core $control $gap]
   set changes 0
-  while {$gap > $::ctrl_window / 2 && $changes < 8} {
+  while {$gap > $::ctrl_target + $::ctrl_window / 2 && $changes < 8} {
     ::ctrl_clock_delay [incr ::ctrl_delay_index]
     incr changes
     lassign [::ctrl_clock_gap $::ctrl_crossing] gap core control
     utl::info FLW 926 [format "ctrl_clk: delay buffer added, gap %.3f ns" $gap]
   }
-  while {$gap < -$::ctrl_window / 2 && $changes < 8} {
+  while {$gap < $::ctrl_target - $::ctrl_window / 2 && $changes < 8} {
     set name [::drop_port_delay ctrl_clk ctrl_clock_delay_*]
     if {$name eq ""} break
     incr changes

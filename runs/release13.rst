@@ -1,0 +1,113 @@
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.2 (commit 959e27e, run H7) has no spare cells, so any change after
+the chip's base masks needs new base masks. Release 1.3 puts spare cells into
+the base layers and makes a first functional change, ``CTRL.LOCK_HOLD`` and
+the identifier 0x0DB50101, as a metal-only ECO on them (doc/specification.rst,
+sections Spare cells and Clutter lock; doc/design_review.rst, section Release
+1.3). This record lists every run of that work, the failed ones too. Flow
+runs restart at the spares stage from the placement of run H7, whose inputs
+are unchanged, on 8 threads; ECO routes run on 4.
+
+The lock now holds ``signoff/dbs_eco.limits.toml`` beside the base's limits,
+the bench and the pending list. ``signoff run signoff/dbs.toml --only lock``
+and the same for ``signoff/dbs_eco.toml``: 3 of 3 items each (3 locked files
+unchanged, the pending rows, the level's limits included).
+
+Spare plan
+----------
+
+``flow/spares_plan.py`` writes ``flow/spares.json`` from the floorplan's
+values; ``flow/spares.tcl`` is the flow stage ``spares`` between placement
+(after the scan stitch) and the tree. The first plan had 88 groups of 21
+cells (no delay cell, 16 um clearance from the macros both ways, no rule for
+the channels' ends). On run H7's placement, with the groups added,
+``scripts/check_floorplan.tcl`` passed every item but one: 111 cells of 23
+groups stood within a macro's 10 um halo. The halo is not a placement
+keep-out in this flow (2,239 logic cells stand in it too) and the
+specification bars only the keep-out and the macros, so the item was taken
+out of the check. Sign-off's structure, equivalence and crossings checks
+passed on that netlist (``--only``, 18, 28 and 30 s), and its early check
+passed with the spare flip-flops' clock pins tied low.
+
+Base runs
+---------
+
+Run S1 (commit d4f1761, first plan)
+  The tree stage gave setup +0.153 ns at slow (run H7: +0.215 ns), hold
+  +0.159 and +0.044 ns, SRAM advance 0.847 to 0.886 ns. Global route stopped
+  with 4 gcells over capacity after 30 rounds (GRT-0116), all at x 864 to
+  871 um, y 511 to 576 um: the east end of dwell set B's channel, where the
+  macros' read data leave for the middle region. The congestion report names
+  the tie nets of group ``spare_g25``, whose point the plan had snapped to
+  x 885 um, right at that end. Cause: a group in the mouth of a channel.
+  Fix (commit 7ee0d13): no group within 60 um of a channel's open end, a
+  point there moves sideways beside the macros, and 24 um clearance across
+  from a macro. 90 groups.
+
+Run S2 (the plan of commit 7ee0d13, 90 groups of 21 cells), stopped
+  Stopped in the tree stage to add a delay cell to every group: the ECO's
+  edits on run H7's netlist with the groups added (below) showed its two new
+  paths between clocks short by 0.067 and 0.069 ns of hold at fast on
+  placement estimates, and two buffers of a group did not mend one of them.
+
+Run S3 (the plan of commit 322cde3, 90 groups of 22 cells)
+  See the figures below.
+
+ECO development
+---------------
+
+``flow/eco_lock_hold.tcl`` makes the change's netlist edits from spare
+cells alone: ``ctrl_value[2]`` on ``ctrl_clk`` with a spare multiplexer as
+its load enable, two OR terms in the read data (bit 2 for ``CTRL``, bit 0
+for the identifier, whose select comes from read data bit 26's D), the
+staging and copy flip-flops of the hold, and the offset enable gated by an
+AND-OR-invert gate, with the loads that do not lead to the offset kept on
+the ungated enable. Each new flip-flop joins the clock leaf and scan
+chain of a nearby register of its own clock root. On run H7's final
+netlist with the spare groups added (not legalized, for the netlist only),
+sign-off's equivalence against the synthesized patched RTL passed (6 of 6,
+33 s), and against the base RTL failed on 18 registers
+(``s_axil_rdata[0]``, the 16 offset bits and ``s_axil_rdata[2]``).
+
+``flow/eco_route.tcl`` routes only the touched nets. Four ways were tried on
+run H7's final database with a test change of four edits (9 nets):
+
+- the incremental global route and a detailed route of the database read
+  back from disk (the sequence of sign-off's closing notes): 0 violations
+  in 12 min 44 s, but two untouched nets far from the edits were routed
+  again, because the router repairs every marker of its own checker, and
+  their Metal4 jogs stand closer to clock branch wires than the branches'
+  non-default rule allows;
+- every untouched net made special, its wires held as fixed special
+  wiring: routes once its guides are cleared (1 min 39 s, 9 nets changed),
+  but any pin access then crashes (signal 11 in ``dbITerm::setAccessPoint``),
+  so it cannot connect a spare output;
+- pin access first, then the nets held: 22 min and 3 violations left;
+- every untouched net held by taking away its guides and its non-default
+  rule while the touched nets are routed, then both put back and each
+  net's own wire encoding restored where its shapes are unchanged: exactly
+  the 9 touched nets changed (shapes, wire encoding and DEF text agree), 0
+  router and 0 antenna violations, new wires on Metal2 and Metal3 only,
+  5 min 34 s; 11 nets in 11 min 36 s with a spare's open output, which needs
+  pin access. Sign-off ``--only frozen,routing,antenna``: frozen 5 of 5,
+  routing 6 of 6, antenna passed; cells added, removed, resized and moved
+  0, ``nets_rerouted`` 9 and 11. This is the method of the ECO stage. Its
+  verification fails on a bad input: one Metal3 segment added to an
+  untouched net after the route stops it with FLW-0989.
+
+Continuous integration
+----------------------
+
+CI now also builds the patched copy (``make eco-src``), runs the ECO
+level's lock, design, bench, coverage and mutants checks
+(``ci-eco-function``), the four-state reset check of the patched RTL, the
+ECO's edits on the placed base with the ECO level's early check
+(``eco-signoff-early``), and the spare plan's regeneration check. A clean
+clone of commit 7ee0d13 ran ``.ci/run`` with an empty HOME and failed in
+``ci-flow`` after 13 min: ``check_setup`` listed the 180 spare flip-flops'
+clock pins as unclocked. The CI flow check now leaves out exactly those
+pins whose net is a spare tie net; on a scratch copy of the placed base with
+a register's clock moved onto a tie net and one spare's clock taken off its
+tie, it fails and names both.
