@@ -513,11 +513,30 @@ proc eco::apply {} {
 
 # Hold delay for the ECO's new paths: every register data or scan pin on a
 # touched net whose hold slack (worst of the loaded corners, on the session's
-# parasitics) is under MARGIN gets spare buffers in front of it, one at a
-# time, up to LIMIT each. The caller re-estimates parasitics through the
-# command in ESTIMATE after each buffer.
+# parasitics) is under MARGIN gets spare delay cells or buffers in front of
+# it, one at a time, up to LIMIT each. The caller re-estimates parasitics
+# through the command in ESTIMATE after each. The cells added are listed in
+# ::eco::hold_plan as {instance pin count}, for eco::hold_replay.
+namespace eval eco {
+  variable hold_plan {}
+}
+
+proc eco::hold_delay {inst pin} {
+  # A delay cell of a nearby group first, else a buffer
+  if {[catch {spare dly [centre $inst] 250} buffer]} {
+    set buffer [spare buf [centre $inst]]
+  }
+  set old [net_of $inst $pin]
+  set out [new_net "eco_hold_[$buffer getName]"]
+  move $buffer A $old
+  move $buffer X $out
+  move $inst $pin $out
+  return $buffer
+}
+
 proc eco::hold_fix {margin limit estimate} {
   variable touched
+  variable hold_plan
   set pins {}
   foreach name [dict keys $touched] {
     set net [[ord::get_db_block] findNet $name]
@@ -538,19 +557,26 @@ proc eco::hold_fix {margin limit estimate} {
       set slack [hold_slack "[$inst getName]/$pin"]
       if {$slack >= $margin} break
       if {$added == $limit} {
-        say [format "hold at %s/%s is %.3f ns after %d buffers" [$inst getName] $pin $slack $added]
+        say [format "hold at %s/%s is %.3f ns after %d cells" [$inst getName] $pin $slack $added]
         break
       }
-      # A delay cell of a nearby group first, else a buffer
-      if {[catch {spare dly [centre $inst] 250} buffer]} {
-        set buffer [spare buf [centre $inst]]
-      }
-      set old [net_of $inst $pin]
-      set out [new_net "eco_hold_[$buffer getName]"]
-      move $buffer A $old
-      move $buffer X $out
-      move $inst $pin $out
+      set buffer [hold_delay $inst $pin]
       say [format "hold at %s/%s was %.3f ns: %s added" [$inst getName] $pin $slack [$buffer getName]]
+    }
+    if {$added} {
+      lappend hold_plan [list [$inst getName] $pin $added]
+    }
+  }
+}
+
+# The hold cells of a plan that eco::hold_fix made in another session, on
+# the same edits: the same spares are taken, in the same order
+proc eco::hold_replay {plan} {
+  foreach entry $plan {
+    lassign $entry name pin count
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [hold_delay [inst $name] $pin]
+      say "hold at $name/$pin: [$buffer getName] added (plan)"
     }
   }
 }

@@ -16,19 +16,18 @@ set out build/flow/results/ihp-sg13g2/dbs/eco
 set reports build/flow/reports/ihp-sg13g2/dbs/eco
 file mkdir $out $reports
 
-set ::stage_database 6_final.odb
-source scripts/load_stage.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The database alone: the edits and the route need no timing views
+read_db $base/6_final.odb
 
 source flow/eco_route.tcl
 source flow/eco_lock_hold.tcl
 ::eco_route_start
 
-# The change, then hold delay for its new paths on placement estimates,
-# with 0.10 ns in hand for the extracted layout
+# The change, then the hold cells of its new paths from the plan that
+# flow/eco_hold.tcl made in a session of its own
 eco::apply
-eco::hold_fix 0.10 2 {estimate_parasitics -placement}
+source $out/eco_hold_plan.tcl
+eco::hold_replay $::eco::hold_plan
 foreach name [dict keys $::eco::touched] {
   ::eco_route_touch [[ord::get_db_block] findNet $name]
 }

@@ -36,8 +36,11 @@ eco-check-xcheck: eco-src
 # report and GDS steps then run on it as the flow variant eco, with no fill
 # step, and the netlist's clashing names are mended as in the base.
 eco-layout: final
-	$(STAGE) eco-route --after final --inputs flow/eco_metal.tcl flow/eco_route.tcl flow/eco_lock_hold.tcl \
+	$(STAGE) eco-hold --after final --inputs flow/eco_hold.tcl flow/eco_lock_hold.tcl \
 	  scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc \
+	  --outputs $(ECO_LAYOUT)/eco_hold_plan.tcl -- \
+	  $(OPENROAD) flow/eco_hold.tcl
+	$(STAGE) eco-route --after eco-hold --inputs flow/eco_metal.tcl flow/eco_route.tcl flow/eco_lock_hold.tcl \
 	  --outputs $(ECO_LAYOUT)/6_1_fill.odb $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc -- \
 	  $(OPENROAD) flow/eco_metal.tcl
 	$(STAGE) eco-final --after eco-route --inputs $(ROUTE_SETTINGS) scripts/final_names.tcl \
