@@ -388,3 +388,42 @@ proc ::eco_route_verify {} {
   }
   utl::info FLW 990 "eco route: every untouched net has its start wiring"
 }
+
+# Another round on the same start: the nets named join the touched nets, and
+# every touched net is made new for the incremental global route by taking
+# one of its pins off and on again, so that all of them get guides and are
+# routed again, with every other net held as before
+proc ::eco_route_again {names} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::eco_route_layers -clock $::eco_route_layers
+  global_route -start_incremental
+  foreach name [lsort -unique [concat $::eco_route_touched $names]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set inst_keep [$inst isDoNotTouch]
+      set net_keep [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch $net_keep
+      $inst setDoNotTouch $inst_keep
+    }
+    ::eco_route_touch $net
+  }
+  utl::info FLW 991 "eco route: another round with [llength $names] more nets: [join $names { }]"
+}
+
+# Untouched nets named in a router violation report
+proc ::eco_route_report_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  foreach name [regexp -all -inline {net:(\S+)} [read [open $report]]] {
+    if {[string match "net:*" $name]} continue
+    if {$name ni $::eco_route_touched && $name ni $nets} { lappend nets $name }
+  }
+  return $nets
+}
