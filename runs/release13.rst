@@ -53,7 +53,25 @@ Run S2 (the plan of commit 7ee0d13, 90 groups of 21 cells), stopped
   placement estimates, and two buffers of a group did not mend one of them.
 
 Run S3 (the plan of commit 322cde3, 90 groups of 22 cells)
-  See the figures below.
+  Tree stage: setup +0.153 ns at slow, hold +0.144 and +0.052 ns, SRAM
+  advance 0.850 to 0.891 ns; ctrl_clk balanced to -0.034 ns after
+  legalizing. Global route clean (0 gcells over), setup -0.124 ns on its
+  estimates (run H7: -0.147 ns). Routed, before and after the flow's own
+  ECO: setup -0.098 and +0.205 ns at slow (run H7: +0.143 and +0.306 ns),
+  hold +0.016 and +0.028 ns at fast, SRAM advance 0.739 to 0.846 ns, and
+  the ctrl_clk registers 0.133 ns after their crossing core_clk registers
+  at slow, over the specification's 0.10 ns. Between the tree stage and the
+  routed block that offset moved 0.099 ns later (run H7: 0.116 ns), so the
+  tree stage's window of +-0.05 ns about 0 leaves it to chance. Fix (commit
+  afdfcff): the tree stage aims ctrl_clk 0.10 ns early. S3's final
+  database serves the ECO's development below; it is not signed off.
+
+Run S4 (commit afdfcff, S3's placement and spares)
+  Tree stage: ctrl_clk 0.061 ns early after legalizing (two delay buffers
+  taken out), setup +0.153 ns at slow. Global route clean, setup -0.038 ns
+  on its estimates, ctrl_clk 0.006 ns early. Routed, before the flow's own
+  ECO: setup -0.142 ns at slow, hold +0.028 ns at fast, SRAM advance 0.795
+  to 0.856 ns at slow, ctrl_clk 0.025 ns after its crossing registers.
 
 ECO development
 ---------------
@@ -111,3 +129,35 @@ clock pins as unclocked. The CI flow check now leaves out exactly those
 pins whose net is a spare tie net; on a scratch copy of the placed base with
 a register's clock moved onto a tie net and one spare's clock taken off its
 tie, it fails and names both.
+
+ECO on run S3's base
+--------------------
+
+The ECO stage on run S3's final database (not signed off, since its
+ctrl_clk offset misses; the netlist and spares are those of run S4), 4
+threads:
+
+- Hold plan (``flow/eco_hold.tcl``, own session, 300 s): one spare delay
+  cell on each new path between clocks, ``lock_hold_q`` (-0.014 ns at fast
+  on placement estimates) and ``ctx_lock_hold`` (-0.052 ns).
+- First attempt: the stage stopped in ``global_route -end_incremental`` on
+  an assertion in ``GlobalRouter::removeWireUsage``, with or without timing
+  views and parasitics in the session. Five of the 53 touched nets already
+  ran on Metal4 in the base, and the ECO's route was limited to Metal2 and
+  Metal3. With Metal2 to Metal4 (and, in a parallel try, to Metal5) the
+  global route ran; with Metal2 to Metal4 the detailed route of the
+  touched nets alone ended with 5 violations after 10 iterations: 4 shorts
+  and 1 spacing on Metal2, each between a new wire at a spare cell's pin and
+  a held net that the base had routed over that pin (``net15164``,
+  ``net13811``, ``net11056``), and 1 antenna violation. So Metal4 changes;
+  Metal5 and TopMetal1 keep the base's wires.
+- Second attempt, in rounds (the stage of commit f7b0093): round 0 ran the
+  router's full iterations, which cleared the shorts by moving the three
+  held nets, and left 1 antenna violation on ``eco_ctrl_value_2``; a spare
+  diode (``spare_g75_diode_0``) went on it, and round 1 routed all touched
+  nets again: 0 router and 0 antenna violations, new wires on Metal2,
+  Metal3 and Metal4 only, 462 held nets written back in their own
+  encoding. The comparison then failed the stage (FLW-0989) on the three
+  held nets that the router had moved in round 0. They are now counted
+  with the touched nets and named (56 nets in all); the stage has not run
+  again since.

@@ -360,3 +360,33 @@ files beside this table.
      - SIGNOFF PASS, 31 checks, record 20 of 20; final SPEF and views equal to run H7's; every project check passed
      - 875,316
      - ``closure_4.rst``
+   * - release 1.3, run S1
+     - d4f1761
+     - 88 spare groups of 21 cells after placement; tree stage; global route stopped after 30 rounds (GRT-0116)
+     - +0.153 (tree stage)
+     - 0 (tree stage)
+     - +0.044 at fast (tree stage)
+     - 4 gcells, at the east end of dwell set B's channel, beside spare group g25
+     - -
+     - 880,900 (tree stage)
+     - ``release13.rst``
+   * - release 1.3, run S2
+     - 7ee0d13
+     - 90 groups, none at a channel's end; stopped in the tree stage to add a delay cell to each group
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release13.rst``
+   * - release 1.3, run S3
+     - 322cde3
+     - 90 groups of 22 cells; to the final database, not signed off (serves the ECO's development)
+     - +0.205 (routed, after the flow's ECO)
+     - 0 (routed)
+     - +0.028 at fast (routed)
+     - 0
+     - ctrl_clk registers 0.133 ns after their crossing registers, over 0.10 ns
+     - 902,671 (routed)
+     - ``release13.rst``

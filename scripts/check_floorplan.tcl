@@ -331,39 +331,13 @@ foreach {label worst} [list "spare flip-flop" $worst_flop "spare group" $worst_g
     [format "every register within %.0f um of a %s (largest %.1f um, %s; %d registers)" $bound $label $distance [lindex $worst 1] $registers]
 }
 
-# Spare flip-flops: used when a functional pin leaves the group's tie nets
-# or Q reaches more than the scan path; scan pins alone do not count
-proc tie_net {net group} {
-  return [regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]]
-}
-proc scan_only {net depth} {
-  if {$depth > 20} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} { return 0 }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![scan_only [$out getNet] [expr {$depth + 1}]]} { return 0 }
-    }
-  }
-  return 1
-}
+# Spare flip-flops: used or not (scripts/spare_use.tcl)
+source [file join [file dirname [info script]] spare_use.tcl]
 set spare_state [dict create]
 foreach spare $spares {
   lassign $spare inst group kind
   if {$kind ne "dff"} continue
-  set state unused
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    if {[$iterm isOutputSignal] ? ![scan_only $net 0] : [[$iterm getMTerm] getName] ni {SCD SCE} && ![tie_net $net $group]} {
-      set state used
-    }
-  }
-  dict set spare_state [$inst getName] $state
+  dict set spare_state [$inst getName] [expr {[spare_flop_used $inst $group] ? "used" : "unused"}]
 }
 
 # Scan chains

@@ -100,44 +100,7 @@ proc scan_successors {net inverted} {
   return $found
 }
 
-# A net is one of the group's tie nets by its name
-proc tie_net {net group} {
-  return [regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]]
-}
-
-# Loads that only carry the scan path: scan inputs, scan outputs, and
-# repeaters that lead only to them
-proc scan_only {net depth} {
-  if {$depth > 20} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} { return 0 }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] eq "SCD"} continue
-    set inst [$iterm getInst]
-    if {![is_repeater $inst]} { return 0 }
-    set next [[repeater_output $inst] getNet]
-    if {$next ne "NULL" && ![scan_only $next [expr {$depth + 1}]]} { return 0 }
-  }
-  return 1
-}
-
-# A spare flip-flop is used when a functional pin leaves its group's tie
-# nets or its Q reaches more than the scan path
-proc spare_used {inst group} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$iterm isOutputSignal]} {
-      if {![scan_only $net 0]} { return 1 }
-    } elseif {[[$iterm getMTerm] getName] ni {SCD SCE} && ![tie_net $net $group]} {
-      return 1
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] spare_use.tcl]
 
 # Count the scan flip-flops and sort out the spares
 set scan_flops {}
@@ -151,7 +114,7 @@ foreach inst [$block getInsts] {
     if {![regexp $spare_pattern $name -> group]} {
       error "scan trace: $name has the spare prefix but is no spare flip-flop of a group"
     }
-    dict set spare_state $name [expr {[spare_used $inst $group] ? "used" : "unused"}]
+    dict set spare_state $name [expr {[spare_flop_used $inst $group] ? "used" : "unused"}]
   }
 }
 set used_spares [llength [lsearch -all [dict values $spare_state] used]]

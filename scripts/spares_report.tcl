@@ -98,29 +98,7 @@ if {![llength $spares]} {
 }
 puts "spares report: [llength $spares] spare cells, $logic_count logic cells, [llength $registers] registers"
 
-# A net is one of the group's tie nets by its name
-proc tie_net {net group} {
-  return [regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]]
-}
-
-# Loads that only carry the scan path: scan inputs, scan outputs, and
-# repeaters that lead only to them
-proc scan_only {net depth} {
-  if {$depth > 20} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} { return 0 }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] eq "SCD"} continue
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![scan_only [$output getNet] [expr {$depth + 1}]]} { return 0 }
-    }
-  }
-  return 1
-}
+source [file join [file dirname [info script]] spare_use.tcl]
 
 proc has_load {net} {
   foreach iterm [$net getITerms] {
@@ -144,19 +122,19 @@ proc used {inst group kind} {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
       if {$kind in {tielo tiehi}} {
-        if {![tie_net $net $group]} { return 1 }
+        if {![spare_tie_net $net $group]} { return 1 }
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && ![string match "${group}_*" [[$load getInst] getName]]} { return 1 }
         }
         if {[llength [$net getBTerms]]} { return 1 }
       } elseif {$kind eq "dff"} {
-        if {![scan_only $net 0]} { return 1 }
+        if {![spare_scan_only $net 0]} { return 1 }
       } elseif {[has_load $net]} {
         return 1
       }
     } elseif {[$iterm isInputSignal]} {
       if {$kind eq "dff" && $pin in {SCD SCE}} continue
-      if {![tie_net $net $group]} { return 1 }
+      if {![spare_tie_net $net $group]} { return 1 }
     }
   }
   return 0
