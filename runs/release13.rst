@@ -72,6 +72,47 @@ Run S4 (commit afdfcff, S3's placement and spares)
   on its estimates, ctrl_clk 0.006 ns early. Routed, before the flow's own
   ECO: setup -0.142 ns at slow, hold +0.028 ns at fast, SRAM advance 0.795
   to 0.856 ns at slow, ctrl_clk 0.025 ns after its crossing registers.
+  After it: setup +0.169 ns at slow (flow's estimate), 0 limit violations.
+  Final report: setup +0.431 ns at slow, hold +0.028 ns at fast.
+
+  Whole sign-off run ``signoff run signoff/dbs.toml --record -j 6`` on its
+  final database (with its views copied into ``views/base/``): SIGNOFF
+  PASS, 30 checks passed (lock 3 of 3, rebuilt 5 of 5 with the spare list,
+  goals 2 of 2), frozen, levels, faults and record not applicable. Setup
+  WNS +0.152, +2.013 and +2.622 ns at slow, typical and fast; hold +0.141,
+  +0.093 and +0.027 ns; shift setup +24.383 ns at slow; blend loop +0.743
+  ns at slow; electrical 19 of 19; clock pin slew 64.8 ps; power 98.60 mW
+  (clock 28.66 mW); IR drop 0.146%; DRC clean with the extra rule sets; LVS
+  clean; 57,454 cells placed, 903,335 um2 of cells. The worst setup path is
+  the clutter lock's divider (``u_clutter_lock.divisor_triple[0]`` to
+  ``remainder[24]``), 0.138 ns below release 1.2's +0.290 ns; run H4 had
+  shown that path to move by 0.14 ns with small placement changes, and the
+  cause in S4 was not traced further.
+
+  Project checks on the same database (one make call with the flow's
+  stages marked done): check-model, check-xcheck, check-floorplan (77
+  items, largest distance from a register 174.5 um to a spare flip-flop and
+  163.8 um to a group), check-floorplan-fails (9 items fail as they
+  should), spares-report (1,980 spares, all unused; 26,944 um2, 3.73% of
+  722,719 um2 of logic cells), check-scan (16 chains, 5,433 flip-flops, 180
+  unused spares off the chains) and its failing run, check-blend-loop
+  (+0.970 ns) and its failing run, check-clocks (core_clk port registers
+  within 0.240 ns at slow and 0.096 ns at fast) and its failing run,
+  check-abstract and its failing run, handoff-readback (10 of 10) and its
+  failing run: all passed. ``make clock-spread``: SRAM advance 0.8173 to
+  0.8714 ns at slow over the 24 pins, ctrl_clk 0.039 ns after its 380
+  crossing registers at slow, register spread 1.024 ns at slow and 0.453 ns
+  at fast.
+
+  A first attempt at those checks through ``make signoff-checks`` started
+  the flow again from synthesis, because the make that it calls does not
+  carry the outer make's ``-o`` flags, and was stopped at placement. It
+  rewrote ``1_2_yosys.v`` while the sign-off run was going (its equivalence
+  check had read the file before, its gate-level simulation after); the
+  rewritten netlist differs from run H7's only in the checkout's path in
+  its source attributes (``diff``: 21,756 lines, all ``src`` attributes).
+  The floorplan and the first two placement steps were rewritten too and are
+  not inputs of the final database.
 
 ECO development
 ---------------

@@ -390,3 +390,13 @@ files beside this table.
      - ctrl_clk registers 0.133 ns after their crossing registers, over 0.10 ns
      - 902,671 (routed)
      - ``release13.rst``
+   * - release 1.3, run S4 (base)
+     - afdfcff
+     - ctrl_clk aimed 0.10 ns early at the tree stage; to the final database, views, whole sign-off run ``--record``
+     - +0.152 (sign-off)
+     - 0 (sign-off)
+     - +0.027 at fast (sign-off)
+     - 0
+     - kit DRC clean with the extra rule sets, LVS clean; SIGNOFF PASS, 30 checks; every project check passed
+     - 903,335
+     - ``release13.rst``

@@ -16,56 +16,77 @@ Release 1.3 puts spare cells into the base layers and makes a first
 functional change, `CTRL.LOCK_HOLD` (bit 2 at 0x00) with the identifier
 0x0DB50101, as a metal-only ECO on them (`doc/specification.rst`, sections
 Spare cells and Clutter lock; run record `runs/release13.rst`). It is not
-released: the table below is still release 1.2's. Done so far:
+released; release 1.2 (table below) is still the released block.
 
-- Spare cells: 90 groups of 22 cells (two scan flip-flops with reset, NAND,
-  NOR, AND-OR-invert, XOR, inverters, a multiplexer, buffers, a delay cell,
-  antenna diodes and the group's own tie cells), 1,980 cells and
-  26,944 um2, placed by `flow/spares_plan.py` from the floorplan and created
-  by the flow stage `spares` after the scan stitch. On run H7's placement
-  with the groups added, every register lies within 176.0 um of a spare
-  flip-flop and 162.8 um of a group (bound 200 um); the spare area is 3.45%
-  of the logic cells' area (722,605 um2 without buffers, clock and repair
-  cells), above the 2 to 3% first expected, because the 200 um bound on
-  this die with its eight macros takes 90 groups and the two flip-flops are
-  half of a group's area. The floorplan check holds the placed design to
-  the plan and fails on a moved group and a spliced spare; the scan checks
-  leave unused spares out of the chains.
-- The change: specification, interface, the patches of RTL, model and bench
-  in `eco/` (applied to a copy by `make eco-src`), one new bench run, and the
-  review findings R4-1 to R4-7 with E-1 to E-5 in `doc/design_review.rst`.
-  `signoff run signoff/dbs_eco.toml --only lock,design,bench,coverage,mutants`
-  passes: 12 runs, 2.09 s of simulation, 100% of lines and branches,
-  mutants 27 of 30. CI runs these, the four-state reset check of the patched
-  RTL and the ECO level's early check on the ECO's edits of the placed base.
-- The ECO's netlist edits from spares alone (`flow/eco_lock_hold.tcl`: 3
-  flip-flops, 12 gates, one fanout split, and a spare delay cell on each of
-  the two new paths between clocks): on run H7's netlist with the groups
-  added, sign-off's equivalence against the patched RTL passes and against
-  the base RTL fails on 18 registers.
-- The ECO's route of the touched nets alone, every other net held and
-  compared shape by shape (`flow/eco_route.tcl`): on run H7's database with
-  a test change, exactly the touched nets changed, with no router or
-  antenna violation, and sign-off's frozen, routing and antenna checks
-  passed (`nets_rerouted` 9 and 11; cells added, moved, resized and
-  removed 0).
+The base with spares is built and signed off: run S4, the flow of commit
+afdfcff from run S3's placement and spares (identical databases), whole
+sign-off run `signoff run signoff/dbs.toml --record -j 6` on its final
+database: SIGNOFF PASS, 30 checks passed, frozen, levels, faults and record
+not applicable. Its views (`views/base/`), `runs/signoff.csv` and layout
+picture (`runs/layout_base13.png`) are committed. Every project check
+passed on it (floorplan with the spare plan, spares, scan shift, blend loop,
+clocks, abstract, read-back), each with its failing run on a bad input. It
+was not rebuilt from a clean checkout.
+
+| Figure | Release 1.2 (run H7) | 1.3 base (run S4) |
+|---|---|---|
+| Setup WNS, func, slow / typical / fast | +0.290 / +1.999 / +2.545 ns | +0.152 / +2.013 / +2.622 ns |
+| Hold WNS, func, slow / typical / fast | +0.113 / +0.077 / +0.043 ns | +0.141 / +0.093 / +0.027 ns |
+| Shift, setup at slow; hold at fast | +24.421; +0.043 ns | +24.383; +0.027 ns |
+| Blend loop at slow (sign-off) | +0.640 ns | +0.743 ns |
+| SRAM advance at slow, 24 pins (`make clock-spread`) | 0.7005 to 0.8107 ns | 0.8173 to 0.8714 ns |
+| ctrl_clk against its crossing registers, slow | 0.064 ns after | 0.039 ns after |
+| Port registers, project report (0.3 ns) | 0.212 ns slow, 0.093 ns fast | 0.240 ns slow, 0.096 ns fast |
+| core_clk register spread, slow / fast (not a target) | 0.927 / 0.419 ns | 1.024 / 0.453 ns |
+| Power, clock power (typical, workload) | 98.32, 28.41 mW | 98.60, 28.66 mW |
+| IR drop | 0.16% | 0.146% |
+| Cell area; cells placed | 875,316 um2; 55,432 | 903,335 um2; 57,454 |
+| Spare cells | none | 1,980 in 90 groups, 26,944 um2, all unused |
+| Largest distance from a register to a spare flip-flop / group | - | 174.5 / 163.8 um (bound 200 um) |
+| DRC, LVS, electrical | clean, clean, 19 of 19 | clean, clean, 19 of 19 |
+
+Setup at slow is 0.138 ns below release 1.2's, more than the 0.10 ns
+allowed for: the worst path is the clutter lock's divider
+(`u_clutter_lock.divisor_triple[0]` to `remainder[24]`), the path that run
+H4 showed to move by 0.14 ns with small placement changes; the cause in S4
+was not traced further. Hold at fast is 0.016 ns lower. The spare area is
+3.73% of the logic cells' area (722,719 um2 without buffers, clock and
+repair cells), or 3.0% of all other standard cells, above the 2 to 3% first
+expected: the 200 um bound on this die with its eight macros takes 90
+groups, and the two flip-flops are 42% of a group's area.
+
+Also done: the change's specification, interface, patches of RTL, model
+and bench in `eco/` (applied to a copy by `make eco-src`), one new bench
+run, and the review findings R4-1 to R4-7 with E-1 to E-5 in
+`doc/design_review.rst`. `signoff run signoff/dbs_eco.toml --only
+lock,design,bench,coverage,mutants` passes (12 runs, 2.09 s of
+simulation, 100% of lines and branches, mutants 27 of 30), and CI runs it
+with the four-state reset check of the patched RTL and the ECO level's
+early check on the ECO's edits of the placed base. The ECO's netlist edits
+come from spares alone (`flow/eco_lock_hold.tcl`: 3 flip-flops, 12 gates,
+one fanout split, a spare delay cell on each of the two new paths between
+clocks); on run H7's netlist with the groups added, sign-off's equivalence
+against the patched RTL passes and against the base RTL fails on 18
+registers.
 
 Open:
 
-- The base with spares. Run S1 stopped at global route on a group in the
-  mouth of a dwell channel (fixed in the plan); run S3 routed and met setup
-  (+0.205 ns at slow on the routed estimate) but its ctrl_clk registers
-  ended 0.133 ns after their crossing registers, over 0.10 ns; the flow now
-  aims ctrl_clk 0.10 ns early at the tree stage, and run S4 is that flow.
-- The ECO's route on the base with spares: on run S3's final database the
-  global route of the touched nets limited to Metal2 and Metal3 stops on an
-  assertion (five touched nets already run on Metal4 in the base); with
-  Metal2 to Metal4 it routes, but the detailed route ends with 5
-  violations that the held nets leave it no room to mend. Metal4 therefore
-  changes; Metal5 and TopMetal1 are kept.
-- The ECO level's whole sign-off, its views and the project's checks on its
-  database; `--record` at both levels; a clean checkout's `make signoff`
-  of both levels; `--release`. None has run.
+- The ECO'd block. The ECO stage routes the touched nets alone, every
+  other net held and compared shape by shape (`flow/eco_route.tcl`; on
+  run H7 with a test change sign-off's frozen, routing and antenna checks
+  passed). On run S3's base it routed in two rounds with 0 router and 0
+  antenna violations (a spare diode on one net), but the router had moved
+  three held nets beside spare pins to clear shorts, and the comparison
+  stopped the stage; such nets are now counted with the touched ones. The
+  stage on run S4's base has not finished, so the ECO level's whole
+  sign-off, its views (`views/` is empty until then), its project checks,
+  `--record` at that level, a clean checkout's `make signoff` of both
+  levels and `--release` have not run. Metal4 changes in the ECO (five
+  touched nets already run on it in the base); Metal5 and TopMetal1 keep
+  the base's wires.
+- Setup at slow of the base, 0.138 ns below release 1.2's (above).
+- The core_clk spread and the other items under Status, which this round
+  did not work on.
 
 ## Targets and results
 
