@@ -64,29 +64,9 @@ proc ::eco_diodes {report} {
   }
   return $added
 }
-# Held nets that the router moved all the same, to clear a marker against a
-# touched net's new wire, are counted with the touched nets and named (run
-# S3: three such nets beside spare pins on Metal2)
-proc ::eco_moved_nets {} {
-  set block [ord::get_db_block]
-  set moved {}
-  dict for {name shapes} $::eco_route_start_shapes {
-    if {$name in $::eco_route_touched} continue
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [::eco_route_shapes $net] ne $shapes} {
-      lappend moved $name
-      lappend ::eco_route_touched $name
-    }
-  }
-  return $moved
-}
 set round 0
 while {1} {
   lassign [::eco_route_nets $reports/eco_route_drc_$round.rpt] violations antennas
-  set moved [::eco_moved_nets]
-  if {[llength $moved]} {
-    ::eco::say "round $round: the router moved [llength $moved] held nets beside the touched ones: [join $moved { }]"
-  }
   if {$violations == 0 && $antennas == 0} break
   if {$round == 3} break
   set more [::eco_route_report_nets $reports/eco_route_drc_$round.rpt]
