@@ -169,7 +169,11 @@ clone of commit 7ee0d13 ran ``.ci/run`` with an empty HOME and failed in
 clock pins as unclocked. The CI flow check now leaves out exactly those
 pins whose net is a spare tie net; on a scratch copy of the placed base with
 a register's clock moved onto a tie net and one spare's clock taken off its
-tie, it fails and names both.
+tie, it fails and names both. A clean clone of commit adef403 then ran
+``.ci/run`` with an empty HOME and passed in 17 min 13 s (both levels'
+lock, design, bench, coverage and mutants checks, 5 of 5 each; both
+four-state reset checks; the flow through the spares; both levels' early
+checks; the floorplan check's failing run).
 
 ECO on run S3's base
 --------------------
@@ -199,6 +203,27 @@ threads:
   nets again: 0 router and 0 antenna violations, new wires on Metal2,
   Metal3 and Metal4 only, 462 held nets written back in their own
   encoding. The comparison then failed the stage (FLW-0989) on the three
-  held nets that the router had moved in round 0. They are now counted
-  with the touched nets and named (56 nets in all); the stage has not run
-  again since.
+  held nets that the router had moved in round 0.
+
+ECO on run S4's base
+--------------------
+
+The stage of commit 551a6bd, which counted held nets that the router moves
+as touched, on run S4's final database, 4 threads. Hold plan as on S3. Round
+0: 897 s of detailed route, 48 router violations left, 0 antenna
+violations, and the router had moved 143 held nets to clear markers against
+the touched nets' new wires, among them four ctrl_clk tree nets
+(``clknet_0_ctrl_clk``, ``clknet_2_0_0_ctrl_clk``,
+``clknet_3_1__leaf_ctrl_clk``, ``clknet_leaf_22_ctrl_clk``), most of them
+in the register file's region. The run was stopped in round 1. Taking a
+net's guides away does not freeze it: the detailed router rips up any net
+in a marker's window, guides or not, and on S4's base (the same placement
+and spares as S3, another clock tree and route) the touched nets' pins sat
+under far more base wiring. Commit 551a6bd was reverted: a moved held net
+fails the stage again.
+
+Next: pick spare cells whose pins no base wire covers (the spare choice
+can read the base's wires over each pin), keep the spare cells' pins free
+in the base's route (small routing obstructions over their output pins),
+and look again at holding the untouched nets as fixed wiring (special nets
+crashed in pin access, FIXED wires stall the router).

@@ -69,21 +69,31 @@ clocks); on run H7's netlist with the groups added, sign-off's equivalence
 against the patched RTL passes and against the base RTL fails on 18
 registers.
 
+CI: a clean clone of commit adef403 ran `.ci/run` with an empty HOME and
+passed in 17 min 13 s (its aim is 20 min): both levels' function checks,
+both four-state reset checks, the flow through the spare cells with its
+checks, both levels' early checks and the floorplan check's failing run.
+Later commits change no file that CI reads.
+
 Open:
 
 - The ECO'd block. The ECO stage routes the touched nets alone, every
-  other net held and compared shape by shape (`flow/eco_route.tcl`; on
-  run H7 with a test change sign-off's frozen, routing and antenna checks
-  passed). On run S3's base it routed in two rounds with 0 router and 0
-  antenna violations (a spare diode on one net), but the router had moved
-  three held nets beside spare pins to clear shorts, and the comparison
-  stopped the stage; such nets are now counted with the touched ones. The
-  stage on run S4's base has not finished, so the ECO level's whole
-  sign-off, its views (`views/` is empty until then), its project checks,
-  `--record` at that level, a clean checkout's `make signoff` of both
-  levels and `--release` have not run. Metal4 changes in the ECO (five
-  touched nets already run on it in the base); Metal5 and TopMetal1 keep
-  the base's wires.
+  other net held by taking its guides away and compared shape by shape
+  afterwards (`flow/eco_route.tcl`). On run H7 with a small test change
+  sign-off's frozen, routing and antenna checks passed (`nets_rerouted` 9
+  and 11). On the bases with spares the held nets are not frozen: the
+  detailed router rips up any net in a marker's window. On run S3's base
+  it moved 3 held nets beside spare pins (then 0 router and 0 antenna
+  violations, with a spare diode on one net); on run S4's base it moved
+  143, four of them ctrl_clk tree nets, and left 48 violations, and the run
+  was stopped. The comparison fails the stage in both cases, as it should.
+  Next: spares whose pins no base wire covers, spare pins kept free in the
+  base's route, or untouched nets held as fixed wiring. Until then the ECO
+  level's whole sign-off, its views (`views/` holds none), its project
+  checks, `--record` at that level, a clean checkout's `make signoff` of
+  both levels and `--release` cannot run: `make signoff` stops at the ECO
+  stage. Metal4 changes in the ECO (five touched nets already run on it in
+  the base); Metal5 and TopMetal1 are to keep the base's wires.
 - Setup at slow of the base, 0.138 ns below release 1.2's (above).
 - The core_clk spread and the other items under Status, which this round
   did not work on.
