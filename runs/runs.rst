@@ -400,3 +400,23 @@ files beside this table.
      - kit DRC clean with the extra rule sets, LVS clean; SIGNOFF PASS, 30 checks; every project check passed
      - 903,335
      - ``release13.rst``
+   * - release 1.3, ECO on run S3's base
+     - f7b0093
+     - metal-only ECO stage: hold plan, edits from spares, route of the touched nets in rounds
+     - -
+     - -
+     - -
+     - -
+     - 0 router and 0 antenna violations after two rounds; 3 held nets moved by the router, so the comparison stopped the stage
+     - 0 cells added
+     - ``release13.rst``
+   * - release 1.3, ECO on run S4's base
+     - 551a6bd (reverted in 2271ebf)
+     - the same, with moved held nets counted as touched; stopped in round 1
+     - -
+     - -
+     - -
+     - -
+     - 48 router violations after round 0; 143 held nets moved, four of them ctrl_clk tree nets
+     - 0 cells added
+     - ``release13.rst``
