@@ -281,8 +281,10 @@ OKAY. Writes honour ``s_axil_wstrb`` byte by byte. Bits not listed read zero.
      - RO
      - [0] ``CORE_READY``, [1] ``FILL_TILE``, [2] ``DRAINING``, [3] ``BIST_ACTIVE``, [5:4] ``DWELL_FULL``
      - 0
-     - core out of reset with the map clear done, tile being filled, a tile
-       draining, ``bist_ack``, sets A and B holding unread data
+     - core out of reset with the map clear done, tile that takes the next
+       cell (it changes as the last cell of a tile enters the blend), a tile
+       draining, ``bist_ack``, sets A and B each holding a complete subpatch
+       whose read has not ended
    * - 0x08
      - ``IRQ_STATUS``
      - RW1C
@@ -366,7 +368,8 @@ OKAY. Writes honour ``s_axil_wstrb`` byte by byte. Bits not listed read zero.
      - RO
      - [15:0]
      - 0
-     - Doppler offset F of the latest subpatch
+     - Doppler offset F of the latest subpatch, 0 after a core reset until a
+       subpatch enters the compensation
    * - 0x40
      - ``SUBPATCH_COUNT``
      - RO
@@ -412,8 +415,9 @@ Ordering rules
    * - Requests that meet
      - Outcome
    * - AXI4-Lite write address and write data in different cycles
-     - Either may come first. The write takes place once both are accepted, and
-       the response follows one cycle later. One write is in flight at a time.
+     - Either may come first. The block writes the register and raises
+       ``s_axil_bvalid`` on the control clock edge after the one that accepts
+       the later of address and data. One write is in flight at a time.
    * - AXI4-Lite read and write accepted in the same cycle, same register
      - The read returns the value before the write.
    * - ``IRQ_STATUS`` write of 1 and a new event on the same bit and cycle
@@ -425,8 +429,10 @@ Ordering rules
        ``CTRL.LOCK_HOLD`` are taken together, old or new, never one of each.
    * - BIST request and traffic on the same macro
      - The request waits until the owner grants it (see the BIST hand-over in
-       the specification). The traffic is never disturbed. While the test
-       runs, the input waits for an empty set, or the blend for the tile.
+       the specification). No sample, deposit or beat is lost. While a dwell
+       macro is under test, the input takes no new subpatch into its set and
+       waits for it, even when the other set is empty. While a map macro is
+       under test, the blend waits for its tile.
    * - BIST request changing ``bist_sel`` while ``bist_req`` is high
      - No effect. The macro is chosen when the request is taken.
    * - Drain of one tile and fill of the other
@@ -442,5 +448,6 @@ Ordering rules
    * - ``ctrl_rst_n`` during an AXI4-Lite transfer
      - The transfer is lost with no response. The master must be reset with it.
    * - Any access in the first cycle after a reset ends
-     - Held off by the ready signals until the synchronized reset ends (two
-       edges of the port's clock), then accepted as usual.
+     - Held off by the ready signals until the synchronized reset ends (three
+       edges of the port's clock after the reset port rises), then accepted as
+       usual.

@@ -137,6 +137,7 @@ sample. Its rules are:
   (0, 0).
 * A sample with ``tuser`` set at any other position is a framing error. The
   partial subpatch is discarded and the sample starts a new subpatch at (0, 0).
+  Its ``tlast`` is judged at (0, 0).
 * ``tlast`` must be set exactly at r = 63. A mismatch is a framing error. The
   partial subpatch is discarded, the sample too, and the unit hunts.
 * After a complete subpatch the next sample starts the next subpatch at
@@ -146,8 +147,19 @@ sample. Its rules are:
   once: it is discarded and the unit hunts. Samples discarded while hunting
   are not counted.
 * A new subpatch starts only while ``CTRL.ENABLE`` is set and a dwell set is
-  empty. Until then ``s_axis_tready`` is low. Clearing ``ENABLE`` in mid
-  subpatch lets that subpatch complete.
+  empty. A sample that restarts a subpatch after a framing error needs only
+  the empty set. Until then ``s_axis_tready`` is low, except for a sample
+  taken a cycle ahead, which the next rule describes. While ``ENABLE`` is
+  clear or no set is empty, ``s_axis_tready`` is low also while the unit
+  hunts, apart from one sample taken in the cycle after a framing error, which
+  waits and is then judged. Clearing ``ENABLE`` in mid subpatch lets that
+  subpatch complete.
+* On clean traffic with ``ENABLE`` set and no BIST request, ``s_axis_tready``
+  stays high through a subpatch. It is decided a cycle ahead, so the first
+  sample of a subpatch, or a sample that restarts one, can be taken and then
+  held with ``s_axis_tready`` low: for a few cycles after a framing error or
+  when ``ENABLE`` falls at the start, and until the test ends when a BIST
+  request takes the set.
 
 A complete subpatch holds 2,048 samples. Its dwell set then counts as full and
 is handed to the read side.
@@ -157,7 +169,8 @@ Dwell buffers
 
 Each dwell set is two RM_IHPSG13_1P_512x64_c2_bm_bist macros. Set A is
 ``u_dwell_a0`` and ``u_dwell_a1``, set B ``u_dwell_b0`` and ``u_dwell_b1``.
-After reset set A fills first, and the sets then alternate.
+After reset set A fills first, and the sets then alternate with each
+complete subpatch.
 
 A word holds pulses 2j and 2j+1 of one range bin, so that one read returns two
 consecutive samples in azimuth.
@@ -394,10 +407,13 @@ cycle, so that back-to-back deposits to one pixel add in order.
 Tile 0 fills first after a core reset. A tile collects ``TILE_SUBPATCHES``
 subpatches (the value of its first subpatch; 0 counts as 1). Once the last
 cell of its last subpatch has entered the blend, the next cell goes to the
-other tile. The complete tile starts to drain when its last deposit has been
-written back, and it drains on the map stream while the other fills, and each pixel
-pair is cleared one cycle after the beat that carried it has been accepted. A
-tile is free again once its last pair has been cleared.
+other tile. A tile drains only once all its subpatches are in it. There is no
+flush: a tile that is partly filled when the input stops stays until more
+subpatches arrive, and a core reset discards it. The complete tile starts to
+drain when its last deposit has been written back, and it drains on the map
+stream while the other fills, and each pixel pair is cleared one cycle after
+the beat that carried it has been accepted. A tile is free again once its last
+pair has been cleared.
 
 When a deposit of a new tile reaches the blend while the other tile is still
 draining or clearing, the whole region from the dwell read to the blend entry
@@ -422,12 +438,14 @@ Configuration timing
 The control registers are written on the control clock. The core takes a copy
 of all configuration registers (0x10 to 0x38) and of ``CTRL.LOCK_EN`` and
 ``CTRL.LOCK_HOLD`` when the dwell read of a subpatch starts, and the whole
-subpatch uses that copy in every unit. A register write therefore
-takes effect from the first subpatch whose read starts at least four core
-cycles after the write response. ``LOCK_EN`` and ``LOCK_HOLD`` are copied on
-the same edge, so a write of ``CTRL`` closer to a read start gives that
-subpatch the old value of both bits or the new value of both. ``CTRL.ENABLE``
-is the exception: the input unit reads it directly at each subpatch start.
+subpatch uses that copy in every unit. A register write therefore takes effect
+from the first subpatch whose read starts at least four core cycles after the
+write response. The read of a subpatch starts after its last sample is
+accepted and before the first sample of the subpatch after next is accepted.
+``LOCK_EN`` and ``LOCK_HOLD`` are copied on the same edge, so a write of
+``CTRL`` closer to a read start gives that subpatch the old value of both bits
+or the new value of both. ``CTRL.ENABLE`` is the exception: the input unit
+reads it directly at each subpatch start.
 
 Throughput and the clutter-lock turnaround
 ------------------------------------------
@@ -487,11 +505,13 @@ may happen in the cycle before or after it changes. The hand-over is:
 
 1. You raise ``bist_req`` with ``bist_sel`` naming the macro.
 2. ``dbs_bist`` asks the unit that owns the macro. A dwell macro is granted
-   when its set is empty and not being filled. A map macro is granted when its
-   tile is neither draining nor clearing, and, if it is the filling tile, when
-   it holds no deposit yet. From the grant on, the owner makes no access to
-   that macro (MEN low), and new use waits: the input takes no new subpatch
-   into that set, and the blend takes no deposit for that tile.
+   when its set is empty and not being filled. A sample that the input has
+   taken but not yet written does not count as filling. It waits until the
+   test ends. A map macro is granted when its tile is neither draining nor
+   clearing and holds no deposit. From the grant on, the owner makes no access
+   to that macro (MEN low), and new use waits: the input takes no new subpatch
+   into that set and waits for it, even when the other set is empty, and the
+   blend takes no deposit for that tile.
 3. After two quiet cycles BIST_EN rises (on both ports of a map macro), and
    after two more ``bist_ack`` rises.
 4. While ``bist_ack`` is high, the access presented on ``bist_men``,
@@ -513,7 +533,10 @@ may happen in the cycle before or after it changes. The hand-over is:
 5. When ``bist_req`` falls, ``bist_ack`` falls, BIST_EN falls after two quiet
    cycles, and the owner takes the macro back after two more. The contents
    count as lost: a dwell set is empty, and a map tile is cleared (512 cycles)
-   before any deposit.
+   as soon as the owner takes it back, before any deposit or new grant. A
+   request withdrawn before ``bist_ack`` rises can still raise ``bist_ack``
+   for one cycle, on the edge that samples ``bist_req`` low. Keep
+   ``bist_req`` low for at least three cycles before the next request.
 
 In scan test mode MEN, BIST_MEN and BIST_EN are held low at every macro.
 
@@ -556,8 +579,8 @@ event that did not happen.
      - The registers return to their reset values, ``irq`` falls and AXI4-Lite
        transfers in progress are lost. The core goes on with the copy of the
        current subpatch. ``ENABLE`` is now clear, so the input stops at the
-       next subpatch boundary. Events that happen during the reset are not
-       reported.
+       next subpatch boundary, or after a subpatch that a ``tuser`` framing
+       error restarts. Events that happen during the reset are not reported.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready``, ``m_axis_tvalid`` and ``bist_ack`` are low while the core
