@@ -41,7 +41,7 @@ reason = "Registers are word aligned, and the interface ignores address bits [1:
 
 [[allow]]
 what = "unread_input"
-names = ["s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[2*]", "s_axil_wdata[3*]", "s_axil_wstrb[3]"]
+names = ["s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "No register holds a bit above 17, so write data bits [31:18] and the byte enable of bits [31:24] are ignored"
 
 [[allow]]
