@@ -56,15 +56,25 @@ check-spares-plan: floorplan
 	python3 flow/spares_plan.py --out build/checks/spares.json
 	cmp flow/spares.json build/checks/spares.json
 
-# Clock trees, SRAM clock branch and timing repair
+# Setup repair of the reset clears, at placement and again on the built tree
+# (flow/reset_repair.tcl), then the clock trees, SRAM clock branch and timing
+# repair
+RESET_REPAIR_THREADS = 8
+RESET_REPAIR_SCRIPTS = flow/reset_repair.tcl flow/reset_paths.tcl scripts/reset_walk.tcl scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc
 cts: spares
-	$(STAGE) cts --after spares --inputs flow/config.mk $(CTS_SCRIPTS) \
+	$(STAGE) reset-place --after spares --inputs $(RESET_REPAIR_SCRIPTS) \
+	  --outputs $(RESULTS)/3_place.odb -- \
+	  sh -c 'RESET_REPAIR_STAGE=place openroad -no_init -threads $(RESET_REPAIR_THREADS) -exit flow/reset_repair.tcl'
+	$(STAGE) cts --after reset-place --inputs flow/config.mk $(CTS_SCRIPTS) \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  sh -c '$(BACKEND) do-cts && $(OPENROAD) flow/cts_shift.tcl'
 	$(STAGE) cts-loop --after cts --inputs flow/cts_loop.tcl flow/blend_loop.tcl scripts/load_stage.tcl flow/clock_rc.tcl constraints/func.sdc \
 	  --outputs $(RESULTS)/4_cts.odb -- \
 	  $(OPENROAD) flow/cts_loop.tcl
-	$(STAGE) cts-report --after cts-loop --inputs scripts/load_stage.tcl flow/clock_rc.tcl scripts/report_cts.tcl scripts/timing_summary.tcl flow/clock_latency.tcl flow/blend_loop.tcl \
+	$(STAGE) reset-tree --after cts-loop --inputs $(RESET_REPAIR_SCRIPTS) \
+	  --outputs $(RESULTS)/4_cts.odb -- \
+	  sh -c 'RESET_REPAIR_STAGE=tree openroad -no_init -threads $(RESET_REPAIR_THREADS) -exit flow/reset_repair.tcl'
+	$(STAGE) cts-report --after reset-tree --inputs scripts/load_stage.tcl flow/clock_rc.tcl scripts/report_cts.tcl scripts/timing_summary.tcl flow/clock_latency.tcl flow/blend_loop.tcl \
 	  --outputs $(REPORTS)/4_cts_clock.txt -- \
 	  $(OPENROAD) scripts/report_cts.tcl
 
@@ -72,10 +82,10 @@ cts: spares
 # the ECO in the same session (flow/eco.tcl)
 ROUTE_SETTINGS = flow/config.mk flow/backend.mk flow/route.mk
 route: cts
-	$(STAGE) grt --after cts-loop --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl flow/clock_layers.tcl scripts/clock_branch_table.tcl flow/clock_latency.tcl scripts/timing_summary.tcl \
+	$(STAGE) grt --after reset-tree --inputs $(ROUTE_SETTINGS) flow/grt_pre.tcl flow/grt_post.tcl flow/clock_layers.tcl scripts/clock_branch_table.tcl flow/clock_latency.tcl scripts/timing_summary.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb -- \
 	  $(BACKEND) do-5_1_grt
-	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
+	$(STAGE) route --after grt --inputs $(ROUTE_SETTINGS) flow/eco.tcl flow/reset_paths.tcl scripts/reset_walk.tcl flow/eco_common.tcl flow/eco_extract.tcl scripts/timing_summary.tcl flow/blend_loop.tcl flow/clock_latency.tcl \
 	  --outputs $(RESULTS)/5_2_route_plain.odb -- \
 	  sh -c 'rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_plain.odb $(REPORTS)/5_4_eco_*.txt; \
 	    $(BACKEND) do-5_2_route || echo "route: the flow stopped after 5_2_route_plain.odb (the ECO); eco-accept passes that database on"'
@@ -149,7 +159,7 @@ ci: ci-function ci-eco-function check-model check-xcheck eco-check-xcheck ci-flo
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make
-.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails clock-branches clock-spread clock-cells branch-paths power-sources check-ir
+.PHONY: check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-reset-clears check-reset-clears-fails check-clocks check-clocks-fails clock-branches clock-spread clock-cells branch-paths power-sources check-ir
 
 check-scan:
 	python3 scripts/scan_shift.py
@@ -172,6 +182,29 @@ check-blend-loop-fails:
 	  echo "check-blend-loop-fails: the check passed a cut period"; exit 1; fi
 	@grep "^FAIL  blend loop worst slack" build/checks/blend_loop_fast.log
 	@echo "check-blend-loop-fails: the check failed as expected"
+
+# Reset clears into the running domain: from each reset synchronizer's last
+# stage through the clear arcs to every endpoint that the same reset does not
+# clear, at slow and fast, each corner in a session of its own, with the
+# hand-off's parasitics (scripts/reset_clears.tcl)
+RESET_CORNERS = slow fast
+check-reset-clears:
+	@status=0; for corner in $(RESET_CORNERS); do \
+	  RESET_CORNER=$$corner $(OPENROAD) scripts/reset_clears.tcl || status=1; \
+	done; exit $$status
+
+# Show the reset check failing on two bad inputs at slow: 2 pF on the CTRL
+# register's outputs (negative setup from the control reset), and its clear
+# arcs disabled (endpoints without a timed path)
+check-reset-clears-fails:
+	@mkdir -p build/checks
+	@if RESET_APPEND=scripts/reset_clears_slow.sdc RESET_OUT=build/checks/reset_clears_slow $(OPENROAD) scripts/reset_clears.tcl >build/checks/reset_clears_slow.log 2>&1; then \
+	  echo "check-reset-clears-fails: the check passed a loaded CTRL register"; exit 1; fi
+	@grep "^FAIL  ctrl_rst_n setup worst slack" build/checks/reset_clears_slow.log
+	@if RESET_APPEND=scripts/reset_clears_cut.sdc RESET_OUT=build/checks/reset_clears_cut $(OPENROAD) scripts/reset_clears.tcl >build/checks/reset_clears_cut.log 2>&1; then \
+	  echo "check-reset-clears-fails: the check passed disabled clear arcs"; exit 1; fi
+	@grep "^FAIL  ctrl_rst_n setup: a timed path to each" build/checks/reset_clears_cut.log
+	@echo "check-reset-clears-fails: the check failed as expected"
 
 check-clocks:
 	$(OPENROAD) scripts/clock_report.tcl
@@ -214,24 +247,30 @@ check-ir:
 	signoff run signoff/dbs.toml --only power,ir --out build/checks/signoff-ir
 
 # Whole sign-off from a clean checkout
-# The flow runs to the hand-off views of the base and of the ECO'd block
-# (release 1.3), then signoff judges both levels and the project's own
-# checks cover what it does not measure.
-.PHONY: signoff signoff-checks
+# The flow runs to the base's hand-off views, then signoff judges the base
+# level and the project's own checks cover what it does not measure. The ECO
+# level (signoff/dbs_eco.toml) has no database: make signoff-eco builds it
+# and stops at the ECO's route stage (README, Open).
+.PHONY: signoff signoff-checks signoff-eco
 # Every check runs even after one fails (-k); the target then fails.
 signoff-checks: final
 	$(MAKE) -k check-model check-xcheck check-floorplan check-floorplan-fails spares-report \
-	  check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-clocks check-clocks-fails \
+	  check-scan check-scan-fails check-blend-loop check-blend-loop-fails check-reset-clears check-reset-clears-fails \
+	  check-clocks check-clocks-fails \
 	  check-abstract check-abstract-fails handoff-readback handoff-readback-fails
 
-# make signoff SIGNOFF_FLAGS=--record writes both levels' rows (dbs, dbs_eco) of
+# make signoff SIGNOFF_FLAGS=--record writes the base level's rows (dbs) of
 # runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
-signoff: handoff eco-handoff eco-synth
+signoff: handoff
 	@status=0; \
 	signoff run signoff/dbs.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs || status=1; \
-	signoff run signoff/dbs_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs_eco || status=1; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; \
+	exit $$status
+
+signoff-eco: eco-handoff eco-synth
+	@status=0; \
+	signoff run signoff/dbs_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs_eco || status=1; \
+	$(MAKE) eco-signoff-checks || status=1; \
 	exit $$status

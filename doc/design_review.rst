@@ -133,10 +133,18 @@ Second review
        domain's registers.
      - high
      - The reset synchronizers synchronize assertion as well as release, so
-       every clear, in its own domain and across, is a timed recovery and
-       removal path.
-     - recovery and removal in every sign-off run, ``core_reset``,
-       ``ctrl_reset``
+       every clear is launched by a flip-flop on a clock edge. Recovery and
+       removal time the reset up to each clear pin; the clear's change at
+       the register output, on its way into endpoints that the same reset
+       does not clear, is timed through the clear arcs by the project's
+       reset check. Which registers read the other domain, and which reset
+       clears them, is listed in the specification, section Clocks, resets
+       and modes. The flow repairs those paths at placement and on the
+       built tree (``flow/reset_repair.tcl``).
+     - recovery and removal in every sign-off run; ``make
+       check-reset-clears`` (slow and fast, with its failing run
+       ``make check-reset-clears-fails``) in ``make signoff``;
+       ``core_reset``, ``ctrl_reset``
    * - R2-2
      - Skew between the ``core_clk`` and ``ctrl_clk`` pins from separate chip
        branches is neither budgeted nor visible at chip level.

@@ -553,10 +553,33 @@ clock.
 Each domain has its own active-low reset. A two-stage synchronizer in each
 domain synchronizes both the assertion and the release, so every register of
 the domain changes on a clock edge of its own domain when the reset comes and
-goes. Every register that samples the other domain is also cleared by the
-other domain's synchronized reset. Because both resets are flip-flop outputs,
-each such clear is a timed path. A reset takes effect two clock edges after the
-port goes low and ends three clock edges after the port goes high.
+goes. A reset takes effect two clock edges after the port goes low and ends
+three clock edges after the port goes high.
+
+The registers that sample the other domain clear as follows:
+
+* Control domain: the samples of core status, counters and event toggles
+  in ``dbs_regs`` clear with either reset. ``IRQ_STATUS``, ``irq`` and the
+  read data register, which read those samples, clear with the control reset
+  only.
+* Core domain: the configuration staging registers of ``dbs_dwell`` (with
+  the staging flip-flop of ``CTRL.LOCK_HOLD`` after the metal-only ECO) clear
+  with either reset. The copy taken from them when a read starts clears with
+  the core reset only, and so do the registers of ``dbs_ingest`` that read
+  ``CTRL.ENABLE`` directly, so that a control reset alone lets the input
+  finish its subpatch (reset table below).
+
+Both resets are flip-flop outputs, so each clear is timed twice. Sign-off's
+recovery and removal checks time the reset up to every clear pin. The
+project's reset check (``make check-reset-clears``) times what a clear then
+changes: from the last stage of each synchronizer, through the clear arcs of
+the registers that it clears, to every endpoint that the same reset does not
+clear (registers of the other domain, registers that only the other reset
+clears, macro inputs, clock-gate enables and output ports). It runs in
+``func`` at the slow and fast corners, with extracted parasitics and the 5%
+derate, and fails on a negative slack or on an endpoint without a timed path.
+The macros' BIST_EN inputs have no setup or hold check in their library
+views, so neither check times them.
 
 Events cross from the core to the control domain as toggles. After either
 reset, event detection stays off until both domains are out of reset and the

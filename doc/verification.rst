@@ -220,6 +220,12 @@ rest, and each one also runs on a bad input that must fail.
    * - Blend-loop path report
      - ``make check-blend-loop``
      - ``make check-blend-loop-fails``
+   * - Reset clears into endpoints that the same reset does not clear, through
+       the timer's clear arcs, setup and hold at slow and fast
+     - ``make check-reset-clears``
+     - ``make check-reset-clears-fails``: 2 pF on the ``CTRL`` register's
+       outputs (negative setup), and its clear arcs disabled (endpoints without
+       a timed path)
    * - Utilization, clock skew, insertion delay, SRAM clock advance
      - ``make check-clocks``
      - ``make check-clocks-fails``

@@ -135,6 +135,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # The resizer times the nets that it changes on its own estimate: on the
 # closure database it read +0.097 ns after one resize on a path that the
 # extraction then put at about -0.2 ns, so setup is repaired with room
+# The reset clears' paths are repaired with the rest (flow/reset_paths.tcl):
+# this session writes the routed database and no constraints.
+source $::dbs_root/flow/reset_paths.tcl
+reset_paths_on
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {

@@ -112,8 +112,20 @@ set core_chains [expr {$::scan_chains - $ctrl_chains}]
 set chains [concat [strips [dict get $domains core_clk] $core_chains] [strips [dict get $domains ctrl_clk] $ctrl_chains]]
 
 # Stitch each chain from scan_in to scan_out
+# A chain ends at whichever of its two ends lies nearer its scan_out port,
+# so that the last flip-flop's output reaches the port on a short wire: in
+# func a reset clears that flip-flop, and the port is timed through the
+# clear (scripts/reset_clears.tcl).
+proc port_distance {inst port_name} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  lassign [centre $inst] x y
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
 set index 0
 foreach chain $chains {
+  if {[port_distance [lindex $chain 0] scan_out\[$index\]] < [port_distance [lindex $chain end] scan_out\[$index\]]} {
+    set chain [lreverse $chain]
+  }
   # Never end on a reset synchronizer's first stage
   if {[string match *stage1_q* [[lindex $chain end] getName]]} {
     set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]

@@ -11,7 +11,7 @@ ECO_LAYOUT = build/flow/results/ihp-sg13g2/dbs/eco
 ECO_OBJECTS = build/flow/objects/ihp-sg13g2/dbs
 
 .PHONY: eco-synth eco-placed eco-signoff-early eco-check-xcheck eco-layout eco-handoff eco-views \
-  eco-signoff-checks eco-check-scan eco-check-blend-loop eco-check-clocks eco-spares-report \
+  eco-signoff-checks eco-check-scan eco-check-blend-loop eco-check-reset-clears eco-check-clocks eco-spares-report \
   eco-check-abstract eco-handoff-readback
 
 eco-synth: eco-src
@@ -74,6 +74,12 @@ eco-check-blend-loop: eco-layout
 eco-check-clocks: eco-layout
 	CLOCK_DATABASE=$(ECO_LAYOUT)/6_final.odb CLOCK_OUT=$(ECO_CHECKS)/clocks $(OPENROAD) scripts/clock_report.tcl
 
+eco-check-reset-clears: eco-handoff
+	@status=0; for corner in $(RESET_CORNERS); do \
+	  RESET_CORNER=$$corner RESET_DATABASE=$(ECO_LAYOUT)/6_final.odb RESET_SPEF=$(ECO_HANDOFF)/dbs_$$corner.spef \
+	  RESET_OUT=$(ECO_CHECKS)/reset_clears $(OPENROAD) scripts/reset_clears.tcl || status=1; \
+	done; exit $$status
+
 eco-spares-report: eco-layout
 	SPARES_DB=$(ECO_LAYOUT)/6_final.odb SPARES_OUT=$(ECO_CHECKS)/spares $(OPENROAD) scripts/spares_report.tcl
 
@@ -85,5 +91,5 @@ eco-handoff-readback: eco-handoff
 
 # Every check runs even after one fails (-k); the target then fails.
 eco-signoff-checks: eco-handoff
-	$(MAKE) -k eco-check-xcheck eco-check-scan eco-check-blend-loop eco-check-clocks eco-spares-report \
+	$(MAKE) -k eco-check-xcheck eco-check-scan eco-check-blend-loop eco-check-reset-clears eco-check-clocks eco-spares-report \
 	  eco-check-abstract eco-handoff-readback
