@@ -112,8 +112,11 @@ final: eco
 
 # Views for chip integration
 include mk/handoff.mk
-include mk/eco.mk
-include mk/eco_layout.mk
+# The metal-only ECO of release 1.3 on run S4's base (eco/, mk/eco.mk,
+# mk/eco_layout.mk, flow/eco_hold.tcl, flow/eco_lock_hold.tcl,
+# flow/eco_metal.tcl, flow/eco_route.tcl, signoff/dbs_eco.toml) stays in the
+# tree outside the build and CI: the layout that this flow builds is not the
+# base it was made on. Its targets run at commit 3540ba3.
 
 # Continuous integration through global placement
 ci-flow: spares check-spares-plan
@@ -155,7 +158,7 @@ check-xcheck:
 	bash scripts/xcheck.sh
 
 # Continuous integration, as .ci/run calls it
-ci: ci-function ci-eco-function check-model check-xcheck eco-check-xcheck ci-flow signoff-early eco-signoff-early check-floorplan-fails
+ci: ci-function check-model check-xcheck ci-flow signoff-early check-floorplan-fails
 	@echo "ci: all checks passed"
 
 # Project checks that signoff does not make
@@ -248,10 +251,8 @@ check-ir:
 
 # Whole sign-off from a clean checkout
 # The flow runs to the base's hand-off views, then signoff judges the base
-# level and the project's own checks cover what it does not measure. The ECO
-# level (signoff/dbs_eco.toml) has no database: make signoff-eco builds it
-# and stops at the ECO's route stage (README, Open).
-.PHONY: signoff signoff-checks signoff-eco
+# level and the project's own checks cover what it does not measure.
+.PHONY: signoff signoff-checks
 # Every check runs even after one fails (-k); the target then fails.
 signoff-checks: final
 	$(MAKE) -k check-model check-xcheck check-floorplan check-floorplan-fails spares-report \
@@ -267,10 +268,4 @@ signoff: handoff
 	signoff run signoff/dbs.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: sign-off or a project check failed"; fi; \
-	exit $$status
-
-signoff-eco: eco-handoff eco-synth
-	@status=0; \
-	signoff run signoff/dbs_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs_eco || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
 	exit $$status

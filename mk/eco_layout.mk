@@ -93,3 +93,10 @@ eco-handoff-readback: eco-handoff
 eco-signoff-checks: eco-handoff
 	$(MAKE) -k eco-check-xcheck eco-check-scan eco-check-blend-loop eco-check-reset-clears eco-check-clocks eco-spares-report \
 	  eco-check-abstract eco-handoff-readback
+
+# The ECO level's whole sign-off and checks
+signoff-eco: eco-handoff eco-synth
+	@status=0; \
+	signoff run signoff/dbs_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dbs_eco || status=1; \
+	$(MAKE) eco-signoff-checks || status=1; \
+	exit $$status
