@@ -569,17 +569,18 @@ The registers that sample the other domain clear as follows:
   ``CTRL.ENABLE`` directly, so that a control reset alone lets the input
   finish its subpatch (reset table below).
 
-Both resets are flip-flop outputs, so each clear is timed twice. Sign-off's
-recovery and removal checks time the reset up to every clear pin. The
-project's reset check (``make check-reset-clears``) times what a clear then
-changes: from the last stage of each synchronizer, through the clear arcs of
-the registers that it clears, to every endpoint that the same reset does not
-clear (registers of the other domain, registers that only the other reset
-clears, macro inputs, clock-gate enables and output ports). It runs in
+Both resets are flip-flop outputs, so each clear is timed in two parts.
+Sign-off's recovery and removal checks time the reset up to every clear pin.
+The project's reset check (``make check-reset-clears``) times what a clear
+then changes: from the last stage of each synchronizer, through the clear
+arcs of the registers that it clears, to every endpoint that the same reset
+does not clear (registers of the other domain, registers that only the other
+reset clears, macro inputs, clock-gate enables and output ports). It runs in
 ``func`` at the slow and fast corners, with extracted parasitics and the 5%
 derate, and fails on a negative slack or on an endpoint without a timed path.
-The macros' BIST_EN inputs have no setup or hold check in their library
-views, so neither check times them.
+Scan data inputs, which ``func`` holds, are not timed. The macros' BIST_EN
+inputs have no setup or hold check in their library views, so neither check
+times them.
 
 Events cross from the core to the control domain as toggles. After either
 reset, event detection stays off until both domains are out of reset and the

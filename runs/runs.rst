@@ -420,3 +420,23 @@ files beside this table.
      - 48 router violations after round 0; 143 held nets moved, four of them ctrl_clk tree nets
      - 0 cells added
      - ``release13.rst``
+   * - run S4 rebuilt
+     - 2ea5993
+     - the flow of afdfcff from an empty build folder to the hand-off; reset check (new) on its final database
+     - reset check -2.327 at slow
+     - -
+     - -
+     - 0
+     - not run (views equal to the committed ones byte for byte)
+     - -
+     - ``reset_clears.rst``
+   * - run T1
+     - b0b34aa
+     - chains end beside their ports; reset clears repaired at placement, on the tree and in the route ECO; to the hand-off, whole sign-off run ``--record``, project checks
+     - +0.229 (sign-off); reset check +0.077
+     - 0 (sign-off)
+     - +0.015 at fast (sign-off)
+     - 0
+     - kit DRC clean with the extra rule sets, LVS clean; SIGNOFF PASS, 30 checks; project checks passed but one item of the clock report (port register 0.344 ns, bound 0.300 ns)
+     - 904,437
+     - ``reset_clears.rst``

@@ -10,91 +10,109 @@ SRAM macros.
 
 ![Layout of the DBS block](runs/layout.png)
 
-## Release 1.3, in progress
+## The block at the head: spares and timed reset clears (not released)
 
-Release 1.3 puts spare cells into the base layers and makes a first
-functional change, `CTRL.LOCK_HOLD` (bit 2 at 0x00) with the identifier
-0x0DB50101, as a metal-only ECO on them (`doc/specification.rst`, sections
-Spare cells and Clutter lock; run record `runs/release13.rst`). It is not
-released; release 1.2 (table below) is still the released block.
+The flow at the head builds run T1 (flow of commit b0b34aa; run records
+`runs/reset_clears.rst` and `runs/release13.rst`). It is the base with
+the spare cells planned for release 1.3 (`doc/specification.rst`, section Spare
+cells), and it times and meets the paths through which a reset of one
+domain alone reaches the domain that keeps running (section Clocks, resets
+and modes). It is not released; release 1.2 (table under Targets and
+results) is still the released block, and the spare cells' metal-only
+ECO is not built (under Open).
 
-The base with spares is built and signed off: run S4, the flow of commit
-afdfcff from run S3's placement and spares (identical databases), whole
-sign-off run `signoff run signoff/dbs.toml --record -j 6` on its final
-database: SIGNOFF PASS, 30 checks passed, frozen, levels, faults and record
-not applicable. Its views (`views/base/`), `runs/signoff.csv` and layout
-picture (`runs/layout_base13.png`) are committed. Every project check
-passed on it (floorplan with the spare plan, spares, scan shift, blend loop,
-clocks, abstract, read-back), each with its failing run on a bad input. It
-was not rebuilt from a clean checkout.
+Whole sign-off run `signoff run signoff/dbs.toml --record -j 6` on T1's
+final database: SIGNOFF PASS, 30 checks passed, frozen, levels, faults and
+record not applicable (1,691 s, 6 jobs). Its views (`views/base/`), `runs/signoff.csv` and
+layout picture (`runs/layout_base13.png`) are committed. Every project check
+passed on it, each with its failing run on a bad input, except one item of
+the clock report (under Open): floorplan with the spare plan, spares, scan
+shift, blend loop, reset clears, abstract and read-back of the views. T1 was
+not rebuilt from a clean checkout.
 
-| Figure | Release 1.2 (run H7) | 1.3 base (run S4) |
-|---|---|---|
-| Setup WNS, func, slow / typical / fast | +0.290 / +1.999 / +2.545 ns | +0.152 / +2.013 / +2.622 ns |
-| Hold WNS, func, slow / typical / fast | +0.113 / +0.077 / +0.043 ns | +0.141 / +0.093 / +0.027 ns |
-| Shift, setup at slow; hold at fast | +24.421; +0.043 ns | +24.383; +0.027 ns |
-| Blend loop at slow (sign-off) | +0.640 ns | +0.743 ns |
-| SRAM advance at slow, 24 pins (`make clock-spread`) | 0.7005 to 0.8107 ns | 0.8173 to 0.8714 ns |
-| ctrl_clk against its crossing registers, slow | 0.064 ns after | 0.039 ns after |
-| Port registers, project report (0.3 ns) | 0.212 ns slow, 0.093 ns fast | 0.240 ns slow, 0.096 ns fast |
-| core_clk register spread, slow / fast (not a target) | 0.927 / 0.419 ns | 1.024 / 0.453 ns |
-| Power, clock power (typical, workload) | 98.32, 28.41 mW | 98.60, 28.66 mW |
-| IR drop | 0.16% | 0.146% |
-| Cell area; cells placed | 875,316 um2; 55,432 | 903,335 um2; 57,454 |
-| Spare cells | none | 1,980 in 90 groups, 26,944 um2, all unused |
-| Largest distance from a register to a spare flip-flop / group | - | 174.5 / 163.8 um (bound 200 um) |
-| DRC, LVS, electrical | clean, clean, 19 of 19 | clean, clean, 19 of 19 |
+| Figure | Release 1.2 (run H7) | 1.3 base (run S4) | Head (run T1) |
+|---|---|---|---|
+| Setup WNS, func, slow / typical / fast | +0.290 / +1.999 / +2.545 ns | +0.152 / +2.013 / +2.622 ns | +0.229 / +2.034 / +2.654 ns |
+| Hold WNS, func, slow / typical / fast | +0.113 / +0.077 / +0.043 ns | +0.141 / +0.093 / +0.027 ns | +0.130 / +0.090 / +0.015 ns |
+| Shift, setup at slow; hold at fast | +24.421; +0.043 ns | +24.383; +0.027 ns | +24.679; +0.022 ns |
+| Blend loop at slow, project check | +0.875 ns | +0.970 ns | +1.067 ns |
+| Reset clears, worst at slow / fast (`make check-reset-clears`) | not measured | -2.327 / +0.384 ns | +0.077 / +0.194 ns |
+| SRAM advance at slow, 24 pins (`make clock-spread`) | 0.7005 to 0.8107 ns | 0.8173 to 0.8714 ns | 0.8330 to 0.8987 ns |
+| ctrl_clk against its crossing registers, slow | 0.064 ns after | 0.039 ns after | 0.003 ns before |
+| Port registers, project report (0.3 ns) | 0.212 ns slow, 0.093 ns fast | 0.240 ns slow, 0.096 ns fast | 0.344 ns slow (over), 0.134 ns fast |
+| core_clk register spread, slow / fast (not a target) | 0.927 / 0.419 ns | 1.024 / 0.453 ns | 0.947 / 0.427 ns |
+| Power, clock power (typical, workload) | 98.32, 28.41 mW | 98.60, 28.66 mW | 98.56, 28.78 mW |
+| IR drop | 0.16% | 0.146% | 0.165% |
+| Cell area; cells placed | 875,316 um2; 55,432 | 903,335 um2; 57,454 | 904,437 um2; 57,501 |
+| Spare cells | none | 1,980 in 90 groups, 26,944 um2, all unused | the same |
+| Largest distance from a register to a spare flip-flop / group | - | 174.5 / 163.8 um (bound 200 um) | 176.1 / 164.0 um |
+| DRC, LVS, electrical | clean, clean, 19 of 19 | clean, clean, 19 of 19 | clean, clean, 19 of 19 |
 
-Setup at slow is 0.138 ns below release 1.2's, more than the 0.10 ns
-allowed for: the worst path is the clutter lock's divider
-(`u_clutter_lock.divisor_triple[0]` to `remainder[24]`), the path that run
-H4 showed to move by 0.14 ns with small placement changes; the cause in S4
-was not traced further. Hold at fast is 0.016 ns lower. The spare area is
-3.73% of the logic cells' area (722,719 um2 without buffers, clock and
-repair cells), or 3.0% of all other standard cells, above the 2 to 3% first
-expected: the 200 um bound on this die with its eight macros takes 90
-groups, and the two flip-flops are 42% of a group's area.
+The reset check (`make check-reset-clears`, `scripts/reset_clears.tcl`)
+times, with the timer's clear arcs enabled, every path from the last stage
+of each reset synchronizer through the clears of its registers to the
+endpoints that the same reset does not clear, at slow and fast with the
+hand-off's extracted parasitics and the 5% derate. Worst slack (run S4
+rebuilt at commit 2ea5993, its views equal to the committed ones; run T1):
 
-Also done: the change's specification, interface, patches of RTL, model
-and bench in `eco/` (applied to a copy by `make eco-src`), one new bench
-run, and the review findings R4-1 to R4-7 with E-1 to E-5 in
-`doc/design_review.rst`. `signoff run signoff/dbs_eco.toml --only
-lock,design,bench,coverage,mutants` passes (12 runs, 2.09 s of
-simulation, 100% of lines and branches, mutants 27 of 30), and CI runs it
-with the four-state reset check of the patched RTL and the ECO level's
-early check on the ECO's edits of the placed base. The ECO's netlist edits
-come from spares alone (`flow/eco_lock_hold.tcl`: 3 flip-flops, 12 gates,
-one fanout split, a spare delay cell on each of the two new paths between
-clocks); on run H7's netlist with the groups added, sign-off's equivalence
-against the patched RTL passes and against the base RTL fails on 18
-registers.
+| Reset, check | S4 slow | S4 fast | T1 slow | T1 fast |
+|---|---|---|---|---|
+| `core_rst_n` setup | -2.327 ns (`scan_out[0]`) | +1.214 ns | +0.077 ns (`scan_out[0]`) | +2.206 ns |
+| `core_rst_n` hold | +1.954 ns | +0.628 ns | +1.714 ns | +0.194 ns |
+| `ctrl_rst_n` setup | -0.830 ns (`scan_out[15]`); -0.098 ns into the input unit | +2.075 ns | +0.118 ns (`u_ingest.frame_errors[7]`) | +2.468 ns |
+| `ctrl_rst_n` hold | +1.540 ns | +0.384 ns | +1.297 ns | +0.228 ns |
 
-CI: a clean clone of commit adef403 ran `.ci/run` with an empty HOME and
-passed in 17 min 13 s (its aim is 20 min): both levels' function checks,
-both four-state reset checks, the flow through the spare cells with its
-checks, both levels' early checks and the floorplan check's failing run.
-Later commits change no file that CI reads.
+On S4 the core reset reached far registers through chains of buf_1
+repair buffers (about 4 ns), and each scan chain ended in the north band,
+up to 1.5 mm from its `scan_out` port. T1 ends each chain at the end nearer
+its port and repairs these paths at placement, on the built tree and in the
+route-stage ECO (`flow/reset_repair.tcl`, `flow/reset_paths.tcl`,
+`flow/eco.tcl`). The SRAMs' BIST_EN inputs have no setup or hold check in
+their library views, so neither sign-off nor the reset check times them;
+scan data inputs that `func` holds are listed and not timed.
+
+The unread-input allowance of both levels names write data bits 18 to 31
+one by one (`signoff/dbs_common.toml`); `--only structure` passes at both
+levels on the placed databases and in the whole sign-off run above.
+
+CI: clean clones ran `.ci/run` with an empty HOME and passed: commit
+b0b34aa in 13 min 51 s, and commit e3b20fb, which takes the ECO level out
+of CI, in 11 min 34 s (aim 20 min). Later commits change no file that CI
+reads.
 
 Open:
 
-- The ECO'd block. The ECO stage routes the touched nets alone, every
-  other net held by taking its guides away and compared shape by shape
-  afterwards (`flow/eco_route.tcl`). On run H7 with a small test change
-  sign-off's frozen, routing and antenna checks passed (`nets_rerouted` 9
-  and 11). On the bases with spares the held nets are not frozen: the
-  detailed router rips up any net in a marker's window. On run S3's base
-  it moved 3 held nets beside spare pins (then 0 router and 0 antenna
-  violations, with a spare diode on one net); on run S4's base it moved
-  143, four of them ctrl_clk tree nets, and left 48 violations, and the run
-  was stopped. The comparison fails the stage in both cases, as it should.
-  Next: spares whose pins no base wire covers, spare pins kept free in the
-  base's route, or untouched nets held as fixed wiring. Until then the ECO
-  level's whole sign-off, its views (`views/` holds none), its project
-  checks, `--record` at that level, a clean checkout's `make signoff` of
-  both levels and `--release` cannot run: `make signoff` stops at the ECO
-  stage. Metal4 changes in the ECO (five touched nets already run on it in
-  the base); Metal5 and TopMetal1 are to keep the base's wires.
-- Setup at slow of the base, 0.138 ns below release 1.2's (above).
+- The ECO'd block of release 1.3 (`CTRL.LOCK_HOLD` and identifier
+  0x0DB50101 as a metal-only ECO on the spares) is not built, and the ECO
+  level (`signoff/dbs_eco.toml`) has no database. Its patches and scripts
+  (`eco/`, `mk/eco.mk`, `mk/eco_layout.mk`, `flow/eco_hold.tcl`,
+  `flow/eco_lock_hold.tcl`, `flow/eco_metal.tcl`, `flow/eco_route.tcl`)
+  stay in the tree outside the build and CI, since the layout that the flow
+  now builds is not the base they were made on. They run at commit 3540ba3
+  (`make eco-src`, `make ci-eco-function`, `make eco-layout`; there `make
+  signoff` takes both levels), where the ECO stage on run S4's base was
+  stopped: holding
+  the untouched nets by taking their guides away is no freeze, and the
+  detailed router moved 143 of them, four of them ctrl_clk tree nets
+  (`runs/release13.rst`).
+- The project's clock report fails one item on T1:
+  `u_bist.dwell_bist_bm[34]`, the register behind input port
+  `bist_bm[34]`, takes its clock 0.344 ns before the core_clk register
+  mean at slow, over the report's 0.300 ns bound (sign-off's port skew
+  check, bound 0.5 ns, passes at 0.350 ns). It hangs straight on a
+  sixth-level tree buffer (`clkbuf_6_8_0_core_clk_regs`, 1.62 ns) instead
+  of a leaf; why the tree put it there in T1 and not in S4 (worst 0.240 ns)
+  was not traced, and no ECO was made, so `make check-clocks` and with it
+  `make signoff` exit with status 1 on T1.
+- Hold at fast is +0.015 ns, at `scan_out[10]` (output hold): the chains
+  now end beside their ports, so that path is short. Registers: +0.022 ns.
+  Release 1.2: +0.043 ns. Removal at fast is +0.147 ns now that the reset
+  nets are faster.
+- Setup at slow, +0.229 ns, is 0.061 ns below release 1.2's, within the
+  0.10 ns allowed; the worst path is still the clutter lock's divider.
+- The two netlist walks in `scripts/reset_walk.tcl` share their loop; they
+  were not merged, because T1's flow stages read that file and its content
+  decides whether they run again.
 - The core_clk spread and the other items under Status, which this round
   did not work on.
 
@@ -158,9 +176,9 @@ above holds for that run too. `signoff run signoff/dbs.toml --release
 -j 6` on that checkout ended in SIGNOFF PASS with the release bars: 31
 checks, the record 20 of 20 (1,026 s). Its DRC left out the extra rule
 sets above 10,000 cells, as the release bars do; the checkout's `make
-signoff` ran them and passed. Later commits add only run records and
-documents, and a flow experiment that was set back again (run H8, under
-Open): the flow files at the head equal those of 959e27e.
+signoff` ran them and passed. The flow at the head is no longer that of
+959e27e: it adds the spare cells and the reset clears' repair (section
+above).
 
 Closed in this round (run record `runs/closure_4.rst`): the SRAM clock
 advance, 0.7005 to 0.8107 ns at slow at all 24 macro clock pins (0.583 to
@@ -225,17 +243,16 @@ which judges every result of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: RTL testbench and mutants at both levels (base and ECO, the ECO's patches applied to a copy), model self-check, four-state reset check of both RTLs, flow through the spare cells with its checks and the spare plan's regeneration, early sign-off of both levels (the ECO's edits made on the placed base), floorplan check on a bad layout |
+| `make ci` | the test command: RTL testbench and mutants, model self-check, four-state reset check, flow through the spare cells with its checks and the spare plan's regeneration, early sign-off on the placed database, floorplan check on a bad layout |
 | `make place` | synthesis, scan replacement, floorplan, grid and placement |
 | `make spares` | the spare cell groups of `flow/spares.json` (generated by `flow/spares_plan.py`; `make check-spares-plan` regenerates and compares it) |
-| `make route` | clock trees with the strip, channel, SRAM and control branches, global route, detailed route with the ECO in the same session |
+| `make route` | setup repair of the reset clears at placement, clock trees with the strip, channel, SRAM and control branches, the reset clears' repair on the tree, global route, detailed route with the ECO in the same session |
 | `make final` | the ECO's acceptance and fill, then the final database, netlist and GDS |
 | `make handoff` | GDS, netlist, LEF with antenna figures, Liberty at slow and fast, SPEF at slow, typical and fast, SDC of each mode and pin order in `build/handoff/` |
 | `make views` | the hand-off, then the LEF, both Liberty models, the pin order and the spare list copied into `views/base/` |
-| `make eco-layout` | the metal-only ECO on the base's final database: the hold plan (`flow/eco_hold.tcl`), the edits and the route of the touched nets (`flow/eco_metal.tcl`), then the final report and GDS as flow variant `eco` |
-| `make eco-handoff`, `make eco-views` | the ECO'd block's views in `build/handoff-eco/`, copied into `views/` |
-| `make signoff` | the base and the ECO'd block to their hand-off views, then `signoff run` of `signoff/dbs.toml` and `signoff/dbs_eco.toml` and the project's own checks at both levels; it fails at the end if any failed. `SIGNOFF_FLAGS=--record` writes both levels' rows of runs/signoff.csv from the run |
-| `make signoff-checks` | the project's own checks: floorplan, spares, scan shift, blend loop, clocks, abstract and read-back of the views, each with its run on a bad input; `make eco-signoff-checks` makes them on the ECO'd block's database and views |
+| `make signoff` | the base to its hand-off views, then `signoff run signoff/dbs.toml` and the project's own checks; it fails at the end if any failed. `SIGNOFF_FLAGS=--record` writes the base level's rows of runs/signoff.csv from the run |
+| `make signoff-checks` | the project's own checks: floorplan, spares, scan shift, blend loop, reset clears, clocks, abstract and read-back of the views, each with its run on a bad input |
+| `make check-reset-clears` | the paths from each reset synchronizer through the clear arcs to the endpoints that the same reset does not clear, setup and hold at slow and fast; `make check-reset-clears-fails` shows it failing on two bad inputs |
 | `make clock-branches` | each core_clk branch's arrival against the register mean, at the tree stage and on the final database |
 | `make clock-spread` | the spread of core_clk register arrivals, the clock paths of the earliest and latest 5%, the SRAM advance of every macro clock pin and the ctrl_clk offset |
 | `make clock-cells` | tree, branch, delay, dummy-load and hold buffers by kind, hold buffers by endpoint, clock wire by layer |
@@ -254,4 +271,4 @@ in it is committed.
 - `doc/design_review.rst`: the reviews and the test that covers each finding
 - `doc/verification.rst`: the testbench runs, the mutant survivors and the project's own checks
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the committed LEF, Liberty models, pin order and spare list of the released block, which every whole sign-off run rebuilds and compares; `views/base/` holds the base layers' views (release 1.2's until the 1.3 base is built), and `views/` the ECO'd block's once it is
+- `views/`: the committed LEF, Liberty models and pin order, which every whole sign-off run rebuilds and compares: `views/base/` holds the views of the base at the head (run T1, with the spare list), and `views/` those of release 1.2 until the ECO'd block is built
