@@ -373,15 +373,18 @@ the ECO's database exists.
        the priority of ``DOPPLER_INIT`` over the hold survives, CI passes, and
        the miss shows hours later in ``make signoff``.
      - medium
-     - ``make ci`` runs ``ci-eco-function``: the patched copy is built, then
-       the ECO level's lock, design, bench, coverage and mutants checks run
-       as for ``dbs``.
-     - ``ci-eco-function`` in ``make ci``: its sign-off command passed its 5
-       checks in 266 s on 4 cores, after 5 s of ``make eco-src``. The ECO
-       level's early check in CI (``make eco-signoff-early``) runs on the
-       ECO's netlist edits applied to the placed base
+     - ``make ci-eco-function`` builds the patched copy, then runs the ECO
+       level's lock, design, bench, coverage and mutants checks as for
+       ``dbs``; it belongs in ``make ci`` whenever the ECO is in the
+       build.
+     - ``ci-eco-function`` in ``make ci`` up to commit 3540ba3: its sign-off
+       command passed its 5 checks in 266 s on 4 cores, after 5 s of ``make
+       eco-src``. The ECO level's early check (``make eco-signoff-early``)
+       ran on the ECO's netlist edits applied to the placed base
        (``scripts/eco_placed.tcl``): lock, sdc, constrained and exceptions
-       passed in 82 s
+       passed in 82 s. Open since: the ECO's targets left the build and CI
+       when the flow's layout stopped being the base the ECO was made on
+       (README, Open).
    * - E-4
      - The floorplan check, the scan trace and the scan shift simulation count
        every scan flip-flop and pass only if the 16 chains hold all of them.

@@ -313,7 +313,10 @@ to ``build/eco/src``, applies ``eco/rtl.patch``, ``eco/model.patch`` and
 self-check, and generates the cases of the new and patched runs there with
 the patched ``model/make_cases.py``. You then check the ECO level with
 ``signoff run signoff/dbs_eco.toml --only lock,design,bench,coverage,mutants``,
-and ``make ci-eco-function`` does both on every landing.
+and ``make ci-eco-function`` does both. These targets, and the rest of the
+ECO's, run at commit 3540ba3: the ECO was made on run S4's base, which the
+flow no longer builds, so they stay outside the build and CI (README,
+Open).
 
 The patched model adds the hold to the loop update after the restart and
 ``LOCK_EN`` rules, and writes bit 2 of ``CTRL``. Its self-check adds one case
