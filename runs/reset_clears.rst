@@ -158,8 +158,10 @@ onwards new.
   ``make check-clocks``: ``u_bist.dwell_bist_bm[34]``, behind input port
   ``bist_bm[34]``, is clocked 0.344 ns before the core_clk register mean at
   slow (bound 0.300 ns), straight from the sixth-level tree buffer
-  ``clkbuf_6_8_0_core_clk_regs`` instead of a leaf. Not traced further and
-  not mended; it stays a listed miss.
+  ``clkbuf_6_8_0_core_clk_regs`` instead of a leaf. The tree builder hung it
+  there (so in ``4_cts.odb``, at x 532 um on the south edge), and
+  ``flow/port_clock.tcl`` moves only port registers that are late by over
+  0.25 ns. Not mended; it stays a listed miss.
 - ``make clock-spread``: SRAM advance 0.8330 to 0.8987 ns at slow; ctrl_clk
   registers 0.003 ns before their crossing core_clk registers at slow;
   register spread 0.947 / 0.427 ns at slow and fast.

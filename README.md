@@ -101,9 +101,13 @@ Open:
   mean at slow, over the report's 0.300 ns bound (sign-off's port skew
   check, bound 0.5 ns, passes at 0.350 ns). It hangs straight on a
   sixth-level tree buffer (`clkbuf_6_8_0_core_clk_regs`, 1.62 ns) instead
-  of a leaf; why the tree put it there in T1 and not in S4 (worst 0.240 ns)
-  was not traced, and no ECO was made, so `make check-clocks` and with it
-  `make signoff` exit with status 1 on T1.
+  of a leaf. The tree builder hung it there (it is so in `4_cts.odb`), and
+  the flow's port-clock step (`flow/port_clock.tcl`) moves only port
+  registers that are late by over 0.25 ns, not early ones. Why S4's tree
+  did not do the same (worst 0.240 ns) was not traced. No ECO was made, so
+  `make check-clocks` and with it `make signoff` exit with status 1 on T1.
+  Next: let the port-clock step also move an early port register down to a
+  leaf.
 - Hold at fast is +0.015 ns, at `scan_out[10]` (output hold): the chains
   now end beside their ports, so that path is short. Registers: +0.022 ns.
   Release 1.2: +0.043 ns. Removal at fast is +0.147 ns now that the reset
