@@ -91,10 +91,9 @@ Open:
   now builds is not the base they were made on. They run at commit 3540ba3
   (`make eco-src`, `make ci-eco-function`, `make eco-layout`; there `make
   signoff` takes both levels), where the ECO stage on run S4's base was
-  stopped: holding
-  the untouched nets by taking their guides away is no freeze, and the
-  detailed router moved 143 of them, four of them ctrl_clk tree nets
-  (`runs/release13.rst`).
+  stopped: holding the untouched nets by taking their guides away is no
+  freeze, and the detailed router moved 143 of them, four of them ctrl_clk
+  tree nets (`runs/release13.rst`).
 - The project's clock report fails one item on T1:
   `u_bist.dwell_bist_bm[34]`, the register behind input port
   `bist_bm[34]`, takes its clock 0.344 ns before the core_clk register
