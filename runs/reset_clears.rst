@@ -172,3 +172,10 @@ Excerpts in ``runs/reset_clears/`` are the check's own summaries
 (``scripts/reset_clears.tcl``, ``reset_clears_<corner>.txt``) and the worst
 core-reset setup path of its report, for S4 and T1. S4's were run on the
 rebuilt S4 database in another build folder, whose path they name.
+
+Clean checkout: a clone of commit 1ecd7d1 with an empty build folder ran
+``make signoff`` without flags. Up to global route it gave T1's figures:
+the same ``reset repair`` lines at placement and on the tree, the same
+global-route timing summary, and a ``route.guide`` equal byte for byte. Its
+detailed route, sign-off and checks had not ended when this record was
+written.

@@ -27,8 +27,13 @@ record not applicable (1,691 s, 6 jobs). Its views (`views/base/`), `runs/signof
 layout picture (`runs/layout_base13.png`) are committed. Every project check
 passed on it, each with its failing run on a bad input, except one item of
 the clock report (under Open): floorplan with the spare plan, spares, scan
-shift, blend loop, reset clears, abstract and read-back of the views. T1 was
-not rebuilt from a clean checkout.
+shift, blend loop, reset clears, abstract and read-back of the views. A
+clean clone of commit 1ecd7d1 with an empty build folder, running `make
+signoff` without flags, reproduced T1 up to global route: the same reset
+repair figures at placement and on the tree, the same global-route timing
+summary and a byte-identical `route.guide`. Its detailed route, sign-off
+and checks had not ended when these figures were written, so T1 as a whole
+is not yet shown to rebuild from a clean checkout.
 
 | Figure | Release 1.2 (run H7) | 1.3 base (run S4) | Head (run T1) |
 |---|---|---|---|
