@@ -176,6 +176,7 @@ rebuilt S4 database in another build folder, whose path they name.
 Clean checkout: a clone of commit 1ecd7d1 with an empty build folder ran
 ``make signoff`` without flags. Up to global route it gave T1's figures:
 the same ``reset repair`` lines at placement and on the tree, the same
-global-route timing summary, and a ``route.guide`` equal byte for byte. Its
-detailed route, sign-off and checks had not ended when this record was
-written.
+global-route timing summary, a ``route.guide`` equal byte for byte, and
+the route ECO's ``5_4_eco_before.txt``, ``5_4_eco_after.txt`` and
+``5_5_eco_accept.txt`` equal to T1's. Its final stage, sign-off and checks
+had not ended when this record was written.

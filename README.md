@@ -29,11 +29,12 @@ passed on it, each with its failing run on a bad input, except one item of
 the clock report (under Open): floorplan with the spare plan, spares, scan
 shift, blend loop, reset clears, abstract and read-back of the views. A
 clean clone of commit 1ecd7d1 with an empty build folder, running `make
-signoff` without flags, reproduced T1 up to global route: the same reset
-repair figures at placement and on the tree, the same global-route timing
-summary and a byte-identical `route.guide`. Its detailed route, sign-off
-and checks had not ended when these figures were written, so T1 as a whole
-is not yet shown to rebuild from a clean checkout.
+signoff` without flags, reproduced T1 through the detailed route and its
+ECO: the same reset repair figures at placement and on the tree, a
+byte-identical `route.guide`, and the route ECO's before, after and
+acceptance summaries equal to T1's file for file. Its final stage,
+sign-off and checks had not ended when these figures were written, so T1
+as a whole is not yet shown to rebuild from a clean checkout.
 
 | Figure | Release 1.2 (run H7) | 1.3 base (run S4) | Head (run T1) |
 |---|---|---|---|
