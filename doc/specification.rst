@@ -863,11 +863,15 @@ gains a delay buffer at its head until it lies in its window: legalizing
 spreads the delay buffers and lengthens the chain.
 
 Port budgets count from the mean clock arrival, so every register on a port
-path is held near the mean: one still more than 0.25 ns after it at slow
-moves its clock pin up its branch to the first tree net within 0.05 ns of the
-mean. A register that the tree builder leaves on a branch net, with a clock
-pin slew over 0.10 ns at slow on placement estimates, gets a leaf buffer of
-its own.
+path is held near the mean, on placement estimates at slow after the tree is
+built. One more than 0.25 ns after it moves its clock pin up its branch to
+the first tree net within 0.05 ns of the mean. One more than 0.25 ns before
+it, which the tree builder hung on a net that drives further tree buffers,
+moves its clock pin down its branch to the nearest net below within 0.05 ns
+of the mean, or else within 0.15 ns, or else to the net below nearest the
+mean, when that gains at least 0.05 ns. A register that the tree builder
+leaves on a branch net, with a clock pin slew over 0.10 ns at slow on
+placement estimates, gets a leaf buffer of its own.
 
 The ``ctrl_clk`` tree is balanced to the ``core_clk`` registers that exchange
 data with the control domain, by buffers at its root.

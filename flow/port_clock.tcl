@@ -9,15 +9,16 @@
 #   of the mean, which leaves room for a leaf buffer of its own
 #   (clock_leaves.tcl), or else to the first within 0.15 ns, eight tree
 #   buffers up at most;
-# - more than 0.20 ns before the mean: the tree builder hung it on a net
-#   upstream of the leaves. Its clock pin goes down to the nearest leaf net
-#   of the same buffer tree (no clock gate between) whose registers arrive
-#   within 0.05 ns of the mean, or else the nearest within 0.15 ns. The
-#   early bound leaves 0.10 ns of the 0.3 ns for the drift to routed wires.
+# - more than 0.25 ns before the mean: the tree builder hung it on a net
+#   that drives further tree buffers. Its clock pin goes down its branch to the
+#   net below whose arrival lies within 0.05 ns of the mean, or else within
+#   0.15 ns, the nearest such, or else to the one nearest the mean; a move
+#   gains at least 0.05 ns, and a register with no such net below is
+#   reported.
 # Timing repair runs after this.
 set block [ord::get_db_block]
 set ::port_clock_late 0.25
-set ::port_clock_early 0.20
+set ::port_clock_early 0.25
 set ::port_clock_target 0.05
 set ::port_clock_fallback 0.15
 
@@ -96,128 +97,66 @@ foreach name [dict keys $port_registers] {
 }
 utl::info FLW 972 "port clock: $moved port registers moved up their branch"
 
-# The net's driver, or "" when a port or nothing drives it
-proc ::port_clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The head net of a buffer tree: up from a net through buffers to the first
-# net that a buffer does not drive (a port, a clock gate, an inverter)
-proc ::port_clock_head {net} {
-  while {1} {
-    set driver [::port_clock_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set upstream [[[$driver getInst] findITerm A] getNet]
-    if {$upstream eq "NULL"} {
-      return $net
-    }
-    set net $upstream
-  }
-}
-
-# The leaf nets below a head net through buffers: nets that a buffer drives
-# and whose loads are register clock pins and dummy loads only. Each item is
-# the net, its register clock pins and their mean arrival at slow.
-proc ::port_clock_leaves {head latencies} {
-  set leaves {}
-  set queue [list $head]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set registers {}
-    set other 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      # A cell with every output open is a dummy load of the tree
-      set driving 0
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set driving 1
-        }
-      }
-      if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
-        incr other
-      } elseif {!$driving && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        continue
-      } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
-        incr other
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend registers $iterm
-      } else {
-        incr other
+# The nets below a clock net through tree buffers, eight levels down at
+# most: each item is the net, its driving buffer and the buffer's output
+# arrival at slow
+proc ::port_clock_below {net} {
+  set found {}
+  set level [list $net]
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set next {}
+    foreach upper $level {
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        lappend found [list $output $inst [::port_clock_arrival [$inst getName]/X]]
       }
     }
-    if {$other || ![llength $registers] || [::port_clock_driver $net] eq ""} continue
-    set total 0.0
-    set count 0
-    foreach iterm $registers {
-      set pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      if {[dict exists $latencies $pin]} {
-        set total [expr {$total + [dict get $latencies $pin]}]
-        incr count
-      }
-    }
-    if {$count} {
-      lappend leaves [list $net $registers [expr {$total / $count}]]
-    }
+    set level $next
   }
-  return $leaves
+  return $found
 }
 
-if {[llength $early]} {
-  set latencies [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    if {[dict exists $corners slow]} {
-      dict set latencies [string map {\\ {}} [get_full_name $pin]] [expr {1e9 * [dict get $corners slow]}]
-    }
-  }
-}
-set moved_down 0
+# Move each early one down its branch: the tree builder hung it on a net
+# that drives further tree buffers. It goes to the net below whose arrival
+# lies within 0.05 ns of the mean, or else within 0.15 ns, or else nearest
+# the mean, and among those to the one whose buffer is nearest; a move must
+# gain at least 0.05 ns.
+set moved 0
 foreach {name arrival} $early {
   set cell_name [get_full_name [get_cells -of_objects [get_pins $name]]]
   set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
   set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
   lassign [$inst getLocation] x y
   set best ""
-  foreach leaf [::port_clock_leaves [::port_clock_head [$iterm getNet]] $latencies] {
-    lassign $leaf net registers leaf_arrival
-    if {$net eq [$iterm getNet]} continue
-    set error [expr {abs($leaf_arrival - $mean)}]
-    if {$error > $::port_clock_fallback} continue
-    set distance Inf
-    foreach load $registers {
-      lassign [[$load getInst] getLocation] load_x load_y
-      set distance [expr {min($distance, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    # A leaf within the target beats any leaf within the fallback only
-    set rank [list [expr {$error > $::port_clock_target}] $distance]
+  foreach item [::port_clock_below [$iterm getNet]] {
+    lassign $item net buffer net_arrival
+    set error [expr {abs($net_arrival - $mean)}]
+    if {$error > $mean - $arrival - 0.05} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set rank [list [expr {$error <= $::port_clock_target ? 0 : ($error <= $::port_clock_fallback ? 1 : 2)}] \
+      [expr {$error <= $::port_clock_fallback ? abs($buffer_x - $x) + abs($buffer_y - $y) : $error}]]
     if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] \
         || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
-      set best [list $net $leaf_arrival $distance]
+      set best [list $net $net_arrival [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
       set best_rank $rank
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 973 [format "port clock: %s %.3f ns before the mean, no leaf net within %.2f ns of the mean below its tree head" \
-      $name [expr {$mean - $arrival}] $::port_clock_fallback]
+    utl::warn FLW 973 [format "port clock: %s %.3f ns before the mean, no net below it gains 0.05 ns" \
+      $name [expr {$mean - $arrival}]]
     continue
   }
-  lassign $best net leaf_arrival distance
+  lassign $best net net_arrival distance
   $iterm disconnect
   $iterm connect $net
-  incr moved_down
-  utl::info FLW 974 [format "port clock: %s %.3f ns before the mean, moved to leaf %s (%.3f ns, nearest register %.1f um)" \
-    $name [expr {$mean - $arrival}] [$net getName] [expr {$leaf_arrival - $mean}] \
+  incr moved
+  utl::info FLW 974 [format "port clock: %s %.3f ns before the mean, moved down to %s (%.3f ns, buffer at %.1f um)" \
+    $name [expr {$mean - $arrival}] [$net getName] [expr {$net_arrival - $mean}] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
-utl::info FLW 975 "port clock: $moved_down port registers moved down to a leaf"
-
+utl::info FLW 975 "port clock: $moved port registers moved down their branch"
