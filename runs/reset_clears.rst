@@ -161,7 +161,7 @@ onwards new.
   ``clkbuf_6_8_0_core_clk_regs`` instead of a leaf. The tree builder hung it
   there (so in ``4_cts.odb``, at x 532 um on the south edge), and
   ``flow/port_clock.tcl`` moves only port registers that are late by over
-  0.25 ns. Not mended; it stays a listed miss.
+  0.25 ns. Not mended in T1; run U1 mends it (``port_clock.rst``).
 - ``make clock-spread``: SRAM advance 0.8330 to 0.8987 ns at slow; ctrl_clk
   registers 0.003 ns before their crossing core_clk registers at slow;
   register spread 0.947 / 0.427 ns at slow and fast.

@@ -440,3 +440,23 @@ files beside this table.
      - kit DRC clean with the extra rule sets, LVS clean; SIGNOFF PASS, 30 checks; project checks passed but one item of the clock report (port register 0.344 ns, bound 0.300 ns)
      - 904,437
      - ``reset_clears.rst``
+   * - run U0
+     - 1b52ce7
+     - port-clock step moves early port registers to the nearest leaf of the whole tree; clean clone, stopped after the tree stage
+     - -
+     - -
+     - -
+     - -
+     - not run (211 port registers moved, many 400 to 1,050 um onto strip and channel leaves)
+     - -
+     - ``port_clock.rst``
+   * - run U1
+     - 8eef241 (views 1761ff0)
+     - early port registers move down their own branch; clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+     - +0.144 (sign-off)
+     - 0 (sign-off)
+     - +0.014 at fast (sign-off)
+     - 0
+     - kit DRC clean with the extra rule sets, LVS clean; SIGNOFF PASS, 30 checks; every project check passed, the clock report at 0.241 ns
+     - 904,578
+     - ``port_clock.rst``

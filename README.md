@@ -10,63 +10,69 @@ SRAM macros.
 
 ![Layout of the DBS block](runs/layout.png)
 
-## The block at the head: spares and timed reset clears (not released)
+## The block at the head: spares, timed reset clears, port registers at the mean (not released)
 
-The flow at the head builds run T1 (flow of commit b0b34aa; run records
-`runs/reset_clears.rst` and `runs/release13.rst`). It is the base with
-the spare cells planned for release 1.3 (`doc/specification.rst`, section Spare
-cells), and it times and meets the paths through which a reset of one
-domain alone reaches the domain that keeps running (section Clocks, resets
-and modes). It is not released; release 1.2 (table under Targets and
-results) is still the released block, and the spare cells' metal-only
-ECO is not built (under Open).
+The flow at the head builds run U1 (flow of commit 8eef241, views of commit
+1761ff0; run records `runs/port_clock.rst`, `runs/reset_clears.rst` and
+`runs/release13.rst`). It is the base with the spare cells planned for
+release 1.3 (`doc/specification.rst`, section Spare cells); it times and
+meets the paths through which a reset of one domain alone reaches the
+domain that keeps running (section Clocks, resets and modes); and its
+port-clock step moves a port register that the tree builder hung on a net
+above the leaves down its own branch (section Clocking). It is not
+released; release 1.2 (table under Targets and results) is still the
+released block, and the spare cells' metal-only ECO is not built (under
+Open).
 
-Whole sign-off run `signoff run signoff/dbs.toml --record -j 6` on T1's
-final database: SIGNOFF PASS, 30 checks passed, frozen, levels, faults and
-record not applicable (1,691 s, 6 jobs). Its views (`views/base/`), `runs/signoff.csv` and
-layout picture (`runs/layout_base13.png`) are committed. Every project check
-passed on it, each with its failing run on a bad input, except one item of
-the clock report (under Open): floorplan with the spare plan, spares, scan
-shift, blend loop, reset clears, abstract and read-back of the views. A
-clean clone of commit 1ecd7d1 with an empty build folder, running `make
-signoff` without flags, reproduced T1 through the detailed route and its
-ECO: the same reset repair figures at placement and on the tree, a
-byte-identical `route.guide`, and the route ECO's before, after and
-acceptance summaries equal to T1's file for file. Its final stage,
-sign-off and checks had not ended when these figures were written, so T1
-as a whole is not yet shown to rebuild from a clean checkout.
+A clone of commit 8eef241 with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record` and built U1. Its sign-off failed only the
+`rebuilt` check, because the committed views were still run T1's; `make
+views` copied U1's views into commit 1761ff0. The clone took that commit
+and ran `make signoff SIGNOFF_FLAGS=--record` again: every flow stage was
+skipped by its stamp, and the run exited with status 0: `signoff run signoff/dbs.toml --record` ended in
+SIGNOFF PASS, 30 checks passed, frozen, levels, faults and record not
+applicable (its DRC took 2,755 s), and every project check passed, each
+with its failing run on a bad input: floorplan with the spare plan,
+spares, scan shift, blend loop, reset clears, clocks, abstract and
+read-back of the views. The table's U1 figures come from that run, except
+the SRAM advance, ctrl_clk offset and spread, which `make clock-spread`
+read from the same final database. `runs/signoff.csv`, the views
+(`views/base/`) and the layout picture (`runs/layout_base13.png`) are U1's.
+The clock report holds every port register within 0.241 ns of the mean at
+slow (sign-off's port skew 0.248 ns, bound 0.5 ns).
 
-| Figure | Release 1.2 (run H7) | 1.3 base (run S4) | Head (run T1) |
-|---|---|---|---|
-| Setup WNS, func, slow / typical / fast | +0.290 / +1.999 / +2.545 ns | +0.152 / +2.013 / +2.622 ns | +0.229 / +2.034 / +2.654 ns |
-| Hold WNS, func, slow / typical / fast | +0.113 / +0.077 / +0.043 ns | +0.141 / +0.093 / +0.027 ns | +0.130 / +0.090 / +0.015 ns |
-| Shift, setup at slow; hold at fast | +24.421; +0.043 ns | +24.383; +0.027 ns | +24.679; +0.022 ns |
-| Blend loop at slow, project check | +0.875 ns | +0.970 ns | +1.067 ns |
-| Reset clears, worst at slow / fast (`make check-reset-clears`) | not measured | -2.327 / +0.384 ns | +0.077 / +0.194 ns |
-| SRAM advance at slow, 24 pins (`make clock-spread`) | 0.7005 to 0.8107 ns | 0.8173 to 0.8714 ns | 0.8330 to 0.8987 ns |
-| ctrl_clk against its crossing registers, slow | 0.064 ns after | 0.039 ns after | 0.003 ns before |
-| Port registers, project report (0.3 ns) | 0.212 ns slow, 0.093 ns fast | 0.240 ns slow, 0.096 ns fast | 0.344 ns slow (over), 0.134 ns fast |
-| core_clk register spread, slow / fast (not a target) | 0.927 / 0.419 ns | 1.024 / 0.453 ns | 0.947 / 0.427 ns |
-| Power, clock power (typical, workload) | 98.32, 28.41 mW | 98.60, 28.66 mW | 98.56, 28.78 mW |
-| IR drop | 0.16% | 0.146% | 0.165% |
-| Cell area; cells placed | 875,316 um2; 55,432 | 903,335 um2; 57,454 | 904,437 um2; 57,501 |
-| Spare cells | none | 1,980 in 90 groups, 26,944 um2, all unused | the same |
-| Largest distance from a register to a spare flip-flop / group | - | 174.5 / 163.8 um (bound 200 um) | 176.1 / 164.0 um |
-| DRC, LVS, electrical | clean, clean, 19 of 19 | clean, clean, 19 of 19 | clean, clean, 19 of 19 |
+| Figure | Release 1.2 (run H7) | 1.3 base (run S4) | Run T1 | Head (run U1) |
+|---|---|---|---|---|
+| Setup WNS, func, slow / typical / fast | +0.290 / +1.999 / +2.545 ns | +0.152 / +2.013 / +2.622 ns | +0.229 / +2.034 / +2.654 ns | +0.144 / +2.016 / +2.643 ns |
+| Hold WNS, func, slow / typical / fast | +0.113 / +0.077 / +0.043 ns | +0.141 / +0.093 / +0.027 ns | +0.130 / +0.090 / +0.015 ns | +0.128 / +0.090 / +0.014 ns |
+| Shift, setup at slow; hold at fast | +24.421; +0.043 ns | +24.383; +0.027 ns | +24.679; +0.022 ns | +24.479; +0.021 ns |
+| Blend loop at slow, project check | +0.875 ns | +0.970 ns | +1.067 ns | +0.996 ns |
+| Reset clears, worst at slow / fast (`make check-reset-clears`) | not measured | -2.327 / +0.384 ns | +0.077 / +0.194 ns | +0.091 / +0.199 ns |
+| SRAM advance at slow, 24 pins (`make clock-spread`) | 0.7005 to 0.8107 ns | 0.8173 to 0.8714 ns | 0.8330 to 0.8987 ns | 0.8807 to 0.9242 ns |
+| ctrl_clk against its crossing registers, slow | 0.064 ns after | 0.039 ns after | 0.003 ns before | 0.008 ns before |
+| Port registers, project report (0.3 ns) | 0.212 ns slow, 0.093 ns fast | 0.240 ns slow, 0.096 ns fast | 0.344 ns slow (over), 0.134 ns fast | 0.241 ns slow, 0.089 ns fast |
+| core_clk register spread, slow / fast (not a target) | 0.927 / 0.419 ns | 1.024 / 0.453 ns | 0.947 / 0.427 ns | 0.951 / 0.429 ns |
+| Power, clock power (typical, workload) | 98.32, 28.41 mW | 98.60, 28.66 mW | 98.56, 28.78 mW | 98.60, 28.81 mW |
+| IR drop | 0.16% | 0.146% | 0.165% | 0.166% |
+| Cell area; cells placed | 875,316 um2; 55,432 | 903,335 um2; 57,454 | 904,437 um2; 57,501 | 904,578 um2; 57,522 |
+| Spare cells | none | 1,980 in 90 groups, 26,944 um2, all unused | the same | the same |
+| Largest distance from a register to a spare flip-flop / group | - | 174.5 / 163.8 um (bound 200 um) | 176.1 / 164.0 um | 176.1 / 164.0 um |
+| DRC, LVS, electrical | clean, clean, 19 of 19 | clean, clean, 19 of 19 | clean, clean, 19 of 19 | clean, clean, 19 of 19 |
 
 The reset check (`make check-reset-clears`, `scripts/reset_clears.tcl`)
 times, with the timer's clear arcs enabled, every path from the last stage
 of each reset synchronizer through the clears of its registers to the
 endpoints that the same reset does not clear, at slow and fast with the
 hand-off's extracted parasitics and the 5% derate. Worst slack (run S4
-rebuilt at commit 2ea5993, its views equal to the committed ones; run T1):
+rebuilt at commit 2ea5993, its views equal to the committed ones; runs T1
+and U1):
 
-| Reset, check | S4 slow | S4 fast | T1 slow | T1 fast |
-|---|---|---|---|---|
-| `core_rst_n` setup | -2.327 ns (`scan_out[0]`) | +1.214 ns | +0.077 ns (`scan_out[0]`) | +2.206 ns |
-| `core_rst_n` hold | +1.954 ns | +0.628 ns | +1.714 ns | +0.194 ns |
-| `ctrl_rst_n` setup | -0.830 ns (`scan_out[15]`); -0.098 ns into the input unit | +2.075 ns | +0.118 ns (`u_ingest.frame_errors[7]`) | +2.468 ns |
-| `ctrl_rst_n` hold | +1.540 ns | +0.384 ns | +1.297 ns | +0.228 ns |
+| Reset, check | S4 slow | S4 fast | T1 slow | T1 fast | U1 slow | U1 fast |
+|---|---|---|---|---|---|---|
+| `core_rst_n` setup | -2.327 ns (`scan_out[0]`) | +1.214 ns | +0.077 ns (`scan_out[0]`) | +2.206 ns | +0.091 ns (`scan_out[0]`) | +2.201 ns |
+| `core_rst_n` hold | +1.954 ns | +0.628 ns | +1.714 ns | +0.194 ns | +0.854 ns | +0.199 ns |
+| `ctrl_rst_n` setup | -0.830 ns (`scan_out[15]`); -0.098 ns into the input unit | +2.075 ns | +0.118 ns (`u_ingest.frame_errors[7]`) | +2.468 ns | +0.457 ns (`u_ingest.s_axis_tready`) | +2.470 ns |
+| `ctrl_rst_n` hold | +1.540 ns | +0.384 ns | +1.297 ns | +0.228 ns | +1.266 ns | +0.212 ns |
 
 On S4 the core reset reached far registers through chains of buf_1
 repair buffers (about 4 ns), and each scan chain ended in the north band,
@@ -100,27 +106,26 @@ Open:
   stopped: holding the untouched nets by taking their guides away is no
   freeze, and the detailed router moved 143 of them, four of them ctrl_clk
   tree nets (`runs/release13.rst`).
-- The project's clock report fails one item on T1:
-  `u_bist.dwell_bist_bm[34]`, the register behind input port
-  `bist_bm[34]`, takes its clock 0.344 ns before the core_clk register
-  mean at slow, over the report's 0.300 ns bound (sign-off's port skew
-  check, bound 0.5 ns, passes at 0.350 ns). It hangs straight on a
-  sixth-level tree buffer (`clkbuf_6_8_0_core_clk_regs`, 1.62 ns) instead
-  of a leaf. The tree builder hung it there (it is so in `4_cts.odb`), and
-  the flow's port-clock step (`flow/port_clock.tcl`) moves only port
-  registers that are late by over 0.25 ns, not early ones. Why S4's tree
-  did not do the same (worst 0.240 ns) was not traced. No ECO was made, so
-  `make check-clocks` and with it `make signoff` exit with status 1 on T1.
-  Next: let the port-clock step also move an early port register down to a
-  leaf.
-- Hold at fast is +0.015 ns, at `scan_out[10]` (output hold): the chains
-  now end beside their ports, so that path is short. Registers: +0.022 ns.
-  Release 1.2: +0.043 ns. Removal at fast is +0.147 ns now that the reset
-  nets are faster.
-- Setup at slow, +0.229 ns, is 0.061 ns below release 1.2's, within the
-  0.10 ns allowed; the worst path is still the clutter lock's divider.
+- Hold at fast is +0.014 ns, at an output hold of a `scan_out` port: the
+  chains end beside their ports, so that path is short. Release 1.2:
+  +0.043 ns.
+- Setup at slow, +0.144 ns, is 0.146 ns below release 1.2's and 0.085 ns
+  below T1's, more than the 0.10 ns below release 1.2 that release 1.3
+  allows. The worst path runs from `u_comp.table_sin_q[11]` to
+  `u_comp.high_is_q[21]`, whose clock is the latest register arrival at
+  slow; it was not traced further.
+- The port-clock step counts no fanout: the leaf that took
+  `u_bist.dwell_bist_bm[34]` then drove nine registers, over the fanout
+  limit of 8, and the route-stage ECO split it
+  (`clkbuf_leaf_288_core_clk_regs_eco_copy_1`). The flow's own limit
+  report after the ECO lists the `core_clk` port at fanout 9: six
+  buffers and three antenna diodes, two of them added by the detailed
+  router. Sign-off's electrical check passes (19 of 19).
+- U1 comes from one build. The second `make signoff` in the clone reused
+  every flow stage by its stamp, so the block was built once from a clean
+  checkout, and its sign-off and checks ran after the views commit.
 - The two netlist walks in `scripts/reset_walk.tcl` share their loop; they
-  were not merged, because T1's flow stages read that file and its content
+  were not merged, because the flow stages read that file and its content
   decides whether they run again.
 - The core_clk spread and the other items under Status, which this round
   did not work on.
@@ -280,4 +285,4 @@ in it is committed.
 - `doc/design_review.rst`: the reviews and the test that covers each finding
 - `doc/verification.rst`: the testbench runs, the mutant survivors and the project's own checks
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the committed LEF, Liberty models and pin order, which every whole sign-off run rebuilds and compares: `views/base/` holds the views of the base at the head (run T1, with the spare list), and `views/` those of release 1.2 until the ECO'd block is built
+- `views/`: the committed LEF, Liberty models and pin order, which every whole sign-off run rebuilds and compares: `views/base/` holds the views of the base at the head (run U1, with the spare list), and `views/` those of release 1.2 until the ECO'd block is built
